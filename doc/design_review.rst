@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+==========================
+Myrtle-VFI design review
+==========================
+
+1. Findings
+===========
+
+The plan was checked against the requirements by working concrete cases
+through it: budgets, floorplan sizes, clock and power plans, and the design's
+own hazards. Each fault found is listed below with its failing case, its
+severity, the fix taken into the specification, and the bench run or flow
+check that covers it. Bench runs are named as in design.json.
+
+1.1 First review
+----------------
+
+The first review covered the architecture as planned before any RTL.
+
+.. table:: First review
+
+   ====  ========  ==============================================  ==============================================  =====================================
+   Id    Severity  Failing case                                    Fix                                             Covered by
+   ====  ========  ==============================================  ==============================================  =====================================
+   F1    high      Next-field vectors landed at (1 - t) v in       Landing point in 1/16 pixel: 128 x + p v for    run motion (uniform motion at phases
+                   quarter-pel, 24 px off at +16 px and phase 1,   previous, 128 x - (4 - p) v for next; the       1, 2 and 3 against the model)
+                   with a reach of 108 lines.                      slot keeps v as received (spec 4).
+   F2    high      A flat area with equal errors filled both       Equal vectors merge into one slot with both     run motion (flat area with tied
+                   slots from the previous field and labelled      source bits and the lower err (spec 5, step     errors, all labels normal)
+                   everything covered.                             1 and 2).
+   F3    high      Row slots restarted at y = 0 each field (135    Running row count R across fields for PF and    run fields (four back-to-back
+                   is no multiple of 17 or 4), overwriting rows    WB slots; y only masks edges (spec 8.1).        fields, long out_ready stalls across
+                   still read, and WB3 rows still streaming.                                                       each boundary)
+   F4    medium    The output stage was to compute the label       Pass 3 computes the label and writes it into    every run, through the label bits of
+                   after its inputs were cleared.                  WB3 (spec 6.3).                                 each output word
+   F5    high      MBIST on WB1_0 in mid-field: pass 1 writes      A start holds the core and lets the frame end;  run mbist (start and abort in
+                   corrupted March data, BIST_EN changed while     MEN is low around each BIST enable change;      mid-traffic by run and by
+                   MEN was active, and an abort left March data    every end or abort restarts the core and        jtag_trst_n, then a clean field)
+                   in live rows.                                   clears the window (spec 12.2).
+   F6    medium    After rst_n alone in mid-field the streams      Words are dropped up to each stream's next      runs core_reset and errors
+                   resumed mid-field 41 rows off; disagreeing      first word; a field starts only with both
+                   streams had no outcome.                         first words in and phases equal (spec 3).
+   F7    medium    A synchronised TAP reset held Test-Logic-       jtag_trst_n resets the TAP directly; its        run tap_reset (IDCODE scan from the
+                   Reset for two edges, breaking a TMS sequence    release is timed as a tck input (spec 11.2).    first tck edge after release)
+                   started on the first edge.
+   F8    medium    In scan shift the reset synchronisers sat in    In test_mode the reset wrappers pass the reset  scan shift simulation through every
+                   the chains, so a shifted 0 reset a domain.      ports through (spec 12.1).                      chain (not run yet)
+   F9    high      The drawn floorplan needed 2,759 um of a        West strip removed, WB column at full height    floorplan check in CI and the
+                   2,740 um core, and the WB stack left 37 um      with 144 um channels, macros 40 um apart.       placement picture
+                   channels.
+   F10   high      Metal1 rails and Metal5 stripes were both       Metal1 rails join vertical TopMetal1 straps;    signoff grid and ir checks (not run
+                   horizontal, so most rails had no path to        Metal5 stripes serve the macros' Metal4 pins.   yet)
+                   TopMetal1.
+   F11   medium    A 1.5 ns ME branch under a 1.8 to 2.2 ns tree   ME branch under 1.85 ns, tree mean under        signoff clocks check in every mode
+                   left no legal window for the port registers;    2.3 ns, ME input hold padding up to 2 ns, TAP   and corner (not run yet)
+                   the TAP sat 1.7 to 1.9 ns from the tck mean.    branch delayed in scan modes.
+   ====  ========  ==============================================  ==============================================  =====================================
+
+1.2 Second review
+-----------------
+
+The second review took cases from the plan and the requirements without
+running anything. The results are listed below.
+
+.. table:: Second review
+
+   ====  ========  ==============================================  ==============================================  =====================================
+   Id    Severity  Failing case                                    Fix                                             Covered by
+   ====  ========  ==============================================  ==============================================  =====================================
+   S1    high      Streams one field apart (one stream took its    On a phase mismatch the stream that is one      run errors (streams one field
+                   phase-1 first word before rst_n, the other      ahead in the order 1, 2, 3, 1 keeps its first   apart)
+                   did not) dropped first words for ever, since    word and only the other stream drops up to its
+                   both resynchronised alike.                      next first word (spec 3.2).
+   S2    high      An error in input row 60 dropped the field:     The rest of an ended field counts as absent     run errors (short field)
+                   rows already sent left a truncated field, and   vectors; all its rows are voted, cleared and
+                   leftover candidates merged into the next        sent, so the output always carries W x H
+                   field.                                          words; the next field starts in fresh rows
+                                                                   (spec 3.4).
+   S3    high      No production test writes and reads the 14      Open: needs multi-capture scan patterns that    not built yet
+                   macros through their functional pins, so a      write and read each macro through its
+                   stuck functional address pin passes MBIST and   functional pins, and controllable bank
+                   scan.                                           sequencing in test mode.
+   S4    high      With no input after a field, rows 126 to 134    Four blank rows follow every field in R; a      run fields (the last field drains
+                   never left: period a needed input row a + 5.    blank row and a row beyond the field edge need  with no further input)
+                                                                   no input (spec 8.1, 8.2).
+   S5    medium    Settings shadowed at the next field's start     Settings travel with their field through each   run fields (T and size changed
+                   applied to the last rows of the previous        stage; the blank rows keep fields out of one    between fields)
+                   field still being voted.                        period (spec 8.5).
+   ====  ========  ==============================================  ==============================================  =====================================

@@ -1,0 +1,593 @@
+.. ===========================================================================
+.. spec.rst : Myrtle-VFI block specification
+.. ===========================================================================
+
+==================================
+Myrtle-VFI block specification
+==================================
+
+1. Design
+=========
+
+Myrtle-VFI builds the motion field of each interpolated 1080p field of a
+240 Hz frame-rate converter. It takes the previous-field and next-field
+vectors of the motion estimator, one vector for each 8x8 block, moves every
+vector to the interpolated instant, keeps the two best candidates of each
+block, and picks one vector a block in three occlusion-voting passes. The
+third pass labels each winner normal, covered or uncovered, and the output
+stage streams the winners to the pixel interpolator.
+
+A field is 240 x 135 blocks by default. Three fields are interpolated between
+two input frames, at the phases 1/4, 2/4 and 3/4, so 180 fields a second must
+be built. At the core clock of 118.8 MHz, four fifths of the 148.5 MHz pixel
+clock, a field must therefore be finished in 660,000 core cycles.
+
+The data path is shown below.
+
+.. code-block:: text
+
+   me_prev_* --+                                                   +-- WB1..WB3 (512x32 2P, 2 each)
+               +-- me_input -- projector -- 8 PF banks -- vote ----+
+   me_next_* --+                (RMW x8)    (512x64 1P)   array    +-- output_stage -- out_*
+                                                          pass 1,2,3
+
+2. Word formats
+===============
+
+Every stream word uses the layout below. Vectors are signed quarter-pel and
+always give the motion from the previous to the next field.
+
+.. table:: Stream word
+
+   ===============  ========  ==============================================
+   Field            Bits      Meaning
+   ===============  ========  ==============================================
+   vx               [31:21]   two's complement, -1024 to +1023 quarter-pel
+   vy               [20:11]   two's complement, -512 to +511 quarter-pel
+   err              [10:3]    match error, 0 is best
+   first (input)    [0]       first word of a field
+   phase (input)    [2:1]     phase 1, 2 or 3, read on the first word only
+   label (output)   [2:1]     00 normal, 01 covered, 10 uncovered
+   sof (output)     [0]       first word of a field
+   ===============  ========  ==============================================
+
+A slot is a 31-bit candidate. A slot whose two source bits are both zero is
+empty, and an empty slot has every other bit zero too.
+
+.. table:: Slot
+
+   ===========  ========  ===============================================
+   Field        Bits      Meaning
+   ===========  ========  ===============================================
+   from_prev    [30]      supported by the previous field
+   from_next    [29]      supported by the next field
+   vx           [28:18]   as received
+   vy           [17:8]    as received, not clamped
+   err          [7:0]     lowest match error of the merged updates
+   ===========  ========  ===============================================
+
+A projected-field word is 64 bits. Slot 0 sits in bits [30:0], slot 1 in bits
+[61:31], and bits [63:62] are zero. Slot 0 is never worse than slot 1, and
+slot 1 is empty whenever slot 0 is.
+
+A winner word is 32 bits, laid out as a stream word. In WB1 and WB2 bit [2] is
+from_prev, bit [1] is from_next and bit [0] is zero. In WB3 bits [2:1] hold
+the label and bit [0] is zero. The output stage sets bit [0] on the first word
+of each field.
+
+3. Input streams
+================
+
+3.1 Acceptance
+--------------
+
+Each stream has its own valid/ready handshake and a two-word skid buffer.
+A word is accepted on a rising clk edge with valid and ready both high.
+me_prev_ready and me_next_ready come straight from flip-flops.
+
+me_input consumes the two streams in a fixed order within a field: previous
+word i, then next word i, then previous word i+1. A stall on one stream
+therefore stalls the other once its skid buffer is full. The order fixes the
+order in which every block sees its updates, so the result depends on the
+data alone and never on the handshake timing.
+
+3.2 Field start and resynchronisation
+-------------------------------------
+
+After reset, after an MBIST run and after any error, each stream is out of
+step. A stream out of step drops every word until one whose first bit is set.
+That word is kept at the head of its stream and waits.
+
+When both streams hold a first word, their phases are compared.
+
+* Both phases are valid (1 to 3) and equal. The field starts, and both words
+  become word 0 of the field.
+* A phase is 0. That word is dropped, its stream stays out of step, and the
+  flag error counter counts once.
+* The phases differ. One of them is exactly one ahead of the other in the
+  cyclic order 1, 2, 3, 1. The word that is ahead is kept. The other stream's
+  word is dropped, that stream stays out of step, and the phase error counter
+  counts once. Streams that are one field apart therefore realign within one
+  field.
+
+At field start the field settings (width W, height H and vote threshold T)
+are taken from the staged copy of the APB registers and stay with that field
+through every stage (section 8.5).
+
+3.3 Counting and errors
+-----------------------
+
+A field has exactly W x H words on each stream, in raster order. Word k is
+block (x, y) = (k mod W, k div W).
+
+* A word with its first bit set arrives on a stream before its W x H words are
+  complete. This is a short field. The count error counter counts once and the
+  field is ended (section 3.4). The word that ended it is kept as the first
+  word of the next field on its stream, and the other stream drops words up
+  to its next first word.
+* After a field completes, each stream waits for a first word. Any other word
+  is dropped, and the count error counter counts once for each run of dropped
+  words.
+
+3.4 An ended field
+------------------
+
+A field that ends early is completed with absent vectors. Its rows are still
+voted, cleared and sent, so the output port always carries exactly W x H words
+for every field that started. The next field starts in fresh rows after it
+(section 8).
+
+4. Projection
+=============
+
+Each accepted vector is projected to the interpolated instant t = p/4, where
+p is the field's phase. Positions are kept in sixteenths of a pixel. The
+vertical component is first clamped to -144 to +144 quarter-pel (36 lines):
+vyc = min(max(vy, -144), 144).
+
+.. table:: Landing point of the block's top-left corner, in 1/16 pixel
+
+   ===========  ==============================  ===============================
+   Source       Px                              Py
+   ===========  ==============================  ===============================
+   previous     128 x + p vx                    128 y + p vyc
+   next         128 x - (4 - p) vx              128 y - (4 - p) vyc
+   ===========  ==============================  ===============================
+
+The projected 8x8 square covers [Px, Px + 128) by [Py, Py + 128). It overlaps
+block columns bx0 = floor(Px / 128) and, when Px is not a multiple of 128,
+bx0 + 1. Rows are found the same way from Py. The footprint is every
+overlapped block inside the field (0 <= bx < W, 0 <= by < H), so at most 2x2
+blocks. Each footprint block receives one update: a slot with the source bit
+of the vector's stream, vx and vy as received, and err.
+
+The clamp bounds the vertical move to 27 lines (3 x 144 / 16), so input row y
+writes only rows y - 4 to y + 4. This distance is D = 4.
+
+5. Projected-field update
+=========================
+
+Updates reach a block in input order (section 3.1). An update u is merged
+into or inserted in the block's word (s0, s1) by the first rule that applies.
+
+.. table:: Update rules
+
+   ====  ============================================  ===========================================
+   Step  Condition                                     Result
+   ====  ============================================  ===========================================
+   1     s0 not empty and s0.v = u.v                   s0 takes u's source bit, err = min(s0.err, u.err)
+   2     s1 not empty and s1.v = u.v                   s1 takes u's source bit, err = min(s1.err, u.err);
+                                                       then s0 and s1 swap if s1.err < s0.err
+   3     s0 empty                                      s0 = u
+   4     u.err < s0.err                                s1 = s0, s0 = u
+   5     s1 empty or u.err < s1.err                    s1 = u
+   6     otherwise                                     u is dropped
+   ====  ============================================  ===========================================
+
+Here v = (vx, vy) compared whole. An equal err never displaces a kept
+candidate, so the earlier candidate stays ahead.
+
+6. Voting
+=========
+
+6.1 Candidates and voters
+-------------------------
+
+Voting pass p (1, 2 or 3) gives each block B a winner W_p(B). The pass-0
+winner W_0(B) is B's slot 0. Pass p scores ten candidates in the order below.
+
+.. table:: Candidate order
+
+   =====  ===========================================
+   Index  Candidate
+   =====  ===========================================
+   0      B's slot 0
+   1      B's slot 1
+   2..9   W_(p-1) of B's neighbours at (x-1, y-1), (x, y-1), (x+1, y-1),
+          (x-1, y), (x+1, y), (x-1, y+1), (x, y+1), (x+1, y+1)
+   =====  ===========================================
+
+A candidate is valid when its block lies inside the field and it is not
+empty. The voters are W_(p-1) of the nine blocks of B's 3x3 neighbourhood,
+B included, that lie inside the field and are not empty.
+
+6.2 Score and winner
+--------------------
+
+Each valid candidate c is scored against every voter w:
+
+score(c) = sum over w of (256 - w.err) x max(0, T - |c.vx - w.vx| - |c.vy - w.vy|)
+
+The highest score wins. A tie goes to the lower err and then to the lower
+candidate index. The winner keeps the candidate's source bits, vx, vy and
+err. A block with no valid candidate gets an empty winner: vx = vy = 0,
+err = 255 and no source bit. T is 6 bits, so a term is at most 256 x 63 and a
+score fits in 18 bits.
+
+6.3 Label
+---------
+
+Pass 3 labels its winner w.
+
+.. table:: Label of a pass-3 winner
+
+   =========  =================================================================
+   Label      Condition
+   =========  =================================================================
+   normal     w carries both source bits, or some valid candidate carries the
+              other source bit and lies within T of w
+              (|c.vx - w.vx| + |c.vy - w.vy| < T), or w is empty
+   covered    otherwise, when w carries from_prev alone
+   uncovered  otherwise, when w carries from_next alone
+   =========  =================================================================
+
+7. Output
+=========
+
+The output stage sends one word for every block of every started field, in
+raster order, on a valid/ready stream. out_valid and out_data come from
+registers. A word is taken on a rising clk edge with out_valid and out_ready
+high. sof is set on the word of block (0, 0) only. Output stalls of any
+length are allowed. They stop the voting once WB3 holds four unsent rows, and
+the projector and the inputs in turn.
+
+8. Row pipeline
+===============
+
+8.1 Running row count
+---------------------
+
+Rows are numbered by a running count R that carries on across fields. After
+reset and after an MBIST run the first field starts at R = 0. Field n
+occupies the rows base(n) to base(n) + H(n) - 1 and is followed by four blank
+rows, so base(n+1) = base(n) + H(n) + 4. A blank row holds no block, needs no
+input and sends no output. Row and field positions use y only to mask the
+field edges.
+
+8.2 Periods
+-----------
+
+The voting runs in row periods. In period a, pass 1 works on row a, pass 2 on
+row a - 2 and pass 3 on row a - 4. A pass whose row is blank or outside the
+field is idle. Within a period the vote array takes block x of pass 1, then
+of pass 2, then of pass 3, then moves to x + 1. The four blank rows let
+passes 2 and 3 finish the last rows of a field before the next field's pass 1
+starts, so two fields never share a period.
+
+Period a may start when all three conditions hold.
+
+* Every projected row that pass 1 reads is complete: input rows up to
+  min(y + 5, H - 1) of the period's field are projected and written, where
+  y = a - base. A field that has ended (normally or early) counts as fully
+  projected, and a blank row needs no input.
+* Period a - 1 has finished, with every winner and clear written.
+* WB3 has a free row: the output stage has sent every row up to a - 8.
+
+8.3 Projector lead
+------------------
+
+The projected-field window holds 17 rows. While period a runs, rows a - 4 to
+a + 1 are read by the passes. The projector may project input row r only once
+period r - 9 has finished, because row r writes rows up to r + 4, whose slot
+last held row r - 13, which pass 3 clears in period r - 9. The projector can
+therefore run up to three input rows ahead of what period a needs (rows a + 6
+to a + 8), and the rule holds across field boundaries.
+
+8.4 Clearing
+------------
+
+A projected-field word is cleared by the write that follows pass 3's read of
+it. The whole window (510 words in each bank) is cleared after reset and after
+every MBIST run, before the ready outputs rise.
+
+8.5 Field settings
+------------------
+
+The settings of a field (W, H, T) are taken at its start on the input side
+(section 3.2) and travel with it. The voting uses a field's settings from its
+first period on, and the output stage from its first word on. Because two
+fields never share a period, every pass of a field uses one T, and every row
+is masked with its own field's size. Settings written over APB while fields
+are in flight apply from the next field that starts on the input side after
+the write has reached the core.
+
+.. table:: Field settings
+
+   ==========  =======  ==========  =========================================
+   Setting     Bits     Range       Notes
+   ==========  =======  ==========  =========================================
+   W           8        8 to 240    blocks a row; writes are clamped to range
+   H           8        8 to 135    rows a field; writes are clamped to range
+   T           6        0 to 63     vote threshold
+   ==========  =======  ==========  =========================================
+
+9. Memories
+===========
+
+9.1 Macros and mapping
+----------------------
+
+All fourteen SRAMs are kit macros behind wrappers. Bit masks are tied high,
+because every write is a whole word. A_DLY and B_DLY are tied to 1, as the
+datasheet requires. Each macro's read data goes only to a capture register
+in its wrapper.
+
+.. table:: Banks
+
+   ==========  ================================  =====  ==================================
+   Banks       Macro                             Count  Content
+   ==========  ================================  =====  ==================================
+   PF0..PF7    RM_IHPSG13_1P_512x64_c2_bm_bist   8      17-row window, 510 of 512 words
+   WB1_0..1    RM_IHPSG13_2P_512x32_c2_bm_bist   2      pass-1 winners, four rows
+   WB2_0..1    RM_IHPSG13_2P_512x32_c2_bm_bist   2      pass-2 winners, four rows
+   WB3_0..1    RM_IHPSG13_2P_512x32_c2_bm_bist   2      labelled pass-3 winners, four rows
+   ==========  ================================  =====  ==================================
+
+The mappings are given below for block column x of row R.
+
+.. table:: Address mapping
+
+   ===========  ====================  =================================
+   Memory       Bank                  Address
+   ===========  ====================  =================================
+   PF           (x + 2R) mod 8        (R mod 17) x 30 + floor(x / 8)
+   WBp          R mod 2               (floor(R / 2) mod 2) x 240 + x
+   ===========  ====================  =================================
+
+A 2x2 footprint at (x, y) hits the banks b, b + 1, b + 2 and b + 3, and the
+three rows a - 1, a and a + 1 of one column hit b - 2, b and b + 2, so
+neither ever needs one bank twice. In WB, port A writes and port B reads.
+
+9.2 Bank frame
+--------------
+
+Every PF bank runs the same four-cycle frame, R0 R1 W0 W1, from a shared
+phase counter. Slot s is read in cycle Rs and written in cycle Ws, two cycles
+later. A read address is presented in cycle Rs and sampled at its end, the
+data is captured in the wrapper at the end of the next cycle, and in cycle Ws
+one cycle of compare, merge, slot select and bypass drives the write pins
+from that capture register. When slot 1 reads the word that slot 0 of the
+same frame writes, slot 1 takes slot 0's result from a bypass register in
+place of the stale read data. Slot 0 of a frame reads after slot 1 of the
+previous frame has written, so no other bypass is needed.
+
+Each slot of each bank carries one operation: a projector update, a vote read,
+or a pass-3 read followed by a clear in its W slot. Vote reads take a slot
+first, and a projector update that needs a bank already taken in that slot
+waits for the next slot. All the banks of one update (at most four) go in one
+slot, so one vector takes one slot, and the projector can place two vectors a
+frame.
+
+10. Throughput
+==============
+
+The vote array holds VOTE_COMPARATORS comparators in lanes of nine, one lane
+a candidate, so the parameter takes the values 18 or 27, both within the
+accepted range of 15 to 30. A block-pass makes 90 comparisons in
+ceil(90 / VOTE_COMPARATORS) cycles: five at 18, four at 27. The figures below
+are for a 240 x 135 field at 18 comparators.
+
+.. table:: Cycle budget of one field
+
+   ==============================================  ===========
+   Item                                            Cycles
+   ==============================================  ===========
+   135 periods of 3 x 240 block-passes x 5         486,000
+   4 blank periods of 2 x 240 x 5                  9,600
+   fill: input rows 0 to 5 at 2 cycles a vector    5,760
+   last output row                                 240
+   total, expected                                 about 501,600
+   available (118.8 MHz / 180)                     660,000
+   ==============================================  ===========
+
+Projection needs 129,600 cycles (64,800 vectors at two cycles each) and runs
+under the voting. The margin of about 24% covers the few cycles of
+pipeline fill at each period and row start. The workload measures the figure
+from the first accepted input word to the last sent output word.
+
+11. Clocks, resets and modes
+============================
+
+11.1 Clocks
+-----------
+
+The three clocks are asynchronous to each other.
+
+.. table:: Clocks
+
+   =====  =========  ===========================  ==========================
+   Clock  Period     Domain                       Uncertainty setup / hold
+   =====  =========  ===========================  ==========================
+   clk    8.417 ns   core, memories, MBIST         0.253 / 0.05 ns
+   pclk   20 ns      APB registers                 0.6 / 0.05 ns
+   tck    50 ns      TAP                           1.5 / 0.05 ns
+   =====  =========  ===========================  ==========================
+
+In test_mode a clock mux wrapper puts the core and APB domains on tck, so tck
+reaches every register. Every crossing goes through a synchroniser wrapper or
+a four-phase handshake whose data is held while the request is up. A
+four-phase handshake survives a reset of either side alone, because each side
+returns to idle from its own reset and waits for the other.
+
+.. table:: Crossings
+
+   ==============================  ==========  ==================================
+   Signals                         Direction   Scheme
+   ==============================  ==========  ==================================
+   field settings (W, H, T)        pclk to clk held data, four-phase handshake
+   counters and status             clk to pclk held data, four-phase handshake
+   MBIST_CTRL (run, port, macro)   tck to clk  run synchronised, selection held
+   MBIST result                    clk to tck  done and busy synchronised,
+                                               result held while done
+   ==============================  ==========  ==================================
+
+11.2 Resets
+-----------
+
+rst_n resets the core and presetn the APB registers. Each is asserted
+asynchronously and released through a reset synchroniser. jtag_trst_n resets
+the TAP directly, and its release is timed as a tck input, so that the TAP
+leaves Test-Logic-Reset on the first tck edge with TMS low. A reset of one
+domain alone has the effects below.
+
+.. table:: Reset of one domain alone
+
+   ============  ======================================================================
+   Reset         Effect
+   ============  ======================================================================
+   rst_n         Core and MBIST engine stop at once. Both ready outputs and out_valid
+                 are low while it is asserted. After release the window is cleared,
+                 the ready outputs rise, each stream drops words up to its next first
+                 word, and the next field starts at R = 0. The field in progress is
+                 lost and not sent. APB and TAP registers keep their values.
+   presetn       APB registers return to their defaults and apb_ready stays low while
+                 it is asserted. The core runs on: the field in progress and the
+                 fields already started keep their settings, and the defaults reach
+                 the core for the next field start.
+   jtag_trst_n   TAP returns to Test-Logic-Reset and MBIST_CTRL to zero. A running
+                 MBIST test is aborted and the core restarts as after rst_n. With no
+                 test running, the core is not affected.
+   ============  ======================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+11.3 Modes
+----------
+
+The timing modes are listed below. In the two scan modes tck is the only
+clock.
+
+.. table:: Timing modes
+
+   ============  ================  =============================================
+   Mode          Clocks            Case analysis
+   ============  ================  =============================================
+   func          clk, pclk, tck    test_mode 0, scan_en 0, macro BIST enable 0
+   mbist         clk, pclk, tck    test_mode 0, scan_en 0, macro BIST enable 1
+   jtag          clk, pclk, tck    test_mode 0, scan_en 0, BIST enable free
+   scan_shift    tck               test_mode 1, scan_en 1
+   scan_capture  tck               test_mode 1, scan_en 0
+   ============  ================  =============================================
+
+12. Test
+========
+
+12.1 Scan
+---------
+
+Full scan covers every flip-flop. Eight chains are stitched by placement after
+the first global placement, balanced to within 2% in length, with no stitch
+net longer than 200 um. A lockup latch (sg13g2_dllrq_1, reset tied high)
+joins every change of functional clock domain. No chain ends on the first
+stage of a synchroniser. Clock gates are sg13g2_slgcp_1 with their test
+enable on scan_en. In test_mode each reset wrapper passes its reset port
+straight through, past the synchroniser and past the MBIST restart, and the
+tester holds the resets inactive while shifting. Leaving test_mode requires
+all three resets asserted.
+
+12.2 MBIST
+----------
+
+MBIST runs March C- on one macro port at a time through the macro's BIST
+pins, at core speed. It is started and read over the TAP (doc/interface.rst,
+section 4).
+
+.. table:: March C- elements, on a background of all zeros
+
+   =======  ===============  ===================
+   Element  Address order    Operations
+   =======  ===============  ===================
+   M0       either           w0
+   M1       up               r0, w1
+   M2       up               r1, w0
+   M3       down             r0, w1
+   M4       down             r1, w0
+   M5       either           r0
+   =======  ===============  ===================
+
+All 512 addresses are tested. A run goes through the steps below.
+
+1. A rising run bit selects the macro and port and holds the core: both ready
+   outputs fall, the current R R W W frame completes, and no functional
+   macro operation follows.
+2. The core is then held in reset, so every functional memory enable is low.
+   The selected macro's BIST enable rises at least one cycle later.
+3. The March elements run. Read data is compared from the capture register
+   beside the macro, one cycle after the read.
+4. BIST memory enable falls, BIST enable falls one cycle later, and the core
+   leaves reset one cycle after that. The core restarts as after rst_n and
+   clears the window.
+5. done is set with the result. Clearing run before the end aborts the test
+   and takes steps 4 and 5 with done left low.
+
+13. Unit interfaces
+===================
+
+The units are those of the plan, one module a file. Clock gates, clock muxes,
+synchronisers, reset synchronisers and SRAMs sit behind wrapper modules.
+
+.. table:: Units
+
+   ================  ===========================================================
+   Unit              Function
+   ================  ===========================================================
+   me_input          skid buffers, input order, field start, checks, resync
+   projector         phase scaling, footprint, bank and address mapping, dispatch
+   pf_window         frame phase, arbitration, row counts, period control, clear
+   pf_rmw (x8)       one bank: slot registers, merge and insert, bypass, SRAM
+   vote_window (x3)  3x3 winner window and own slots of one pass, column fetch
+   vote_array        period sequencing, comparators, scores, winner, label
+   wb_port (x3)      two winner banks of one pass, write and read sequencing
+   output_stage      WB3 reader, output register and handshake
+   apb_regs          APB slave, settings, counters, pclk side of the crossings
+   mbist             March C- engine, macro and port select, core hold and restart
+   jtag_tap          TAP controller, instruction register, data registers
+   sram_pf, sram_wb  SRAM wrappers with capture registers and BIST pins
+   clock_gate        sg13g2_slgcp_1 wrapper, test enable on scan_en
+   clock_mux         test_mode clock select
+   sync_bit          two-flop synchroniser
+   reset_sync        reset synchroniser with test_mode bypass and restart input
+   ================  ===========================================================
+
+13.1 Vote read port
+-------------------
+
+The vote side reads the projected field through one request port of
+pf_window with three lanes. Pass 1 uses three lanes (rows a - 1, a and a + 1
+of one column), passes 2 and 3 use lane 0, and pass 3 sets clear. Enabled
+lanes always address different banks. pf_window accepts a request only in
+the cycle before an R slot (phase W1 for slot 0, phase R0 for slot 1), gives
+it priority over the projector, and returns the data of every enabled lane
+exactly three cycles after acceptance, with zero on disabled lanes.
+
+13.2 Period control
+-------------------
+
+pf_window offers the next period when its input is complete (section 8.2).
+The offer carries R of pass 1's row, R mod 17 of that row, y of that row
+relative to the base of the field whose rows the period holds, and that
+field's W, H and T. The vote side takes the offer when WB3 has a free row,
+runs its block-passes, and reports the period finished four cycles after its
+last clear was accepted, so that the clear is written before any projector
+update is read from that row slot. The projector likewise reports an input
+row projected four cycles after its last update was accepted.
