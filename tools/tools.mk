@@ -1,0 +1,21 @@
+# ==============================================================================
+# tools.mk : tool commands for the block flow
+# ==============================================================================
+
+THREADS       ?= 4
+
+# ---- Synthesis ---------------------------------------------------------------
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
+
+# ---- Place and route ---------------------------------------------------------
+PNR           := laypnr
+PNR_RUN        = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# ---- Simulation and equivalence ----------------------------------------------
+SIM           := poppy
+EQUIV         := eqcheck
+
+# ---- Hooks --------------------------------------------------------------------
+LOG_CHECK     := tools/check_log.sh
