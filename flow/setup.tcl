@@ -1,0 +1,53 @@
+# ==============================================================================
+# setup.tcl : views, paths and checkpoints shared by the stages
+# ==============================================================================
+
+set top       myrtle_vfi
+set sdc_file  constraints/flow.sdc
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# ---- Views --------------------------------------------------------------------
+# Sign-off reads the IHP platform's views where it has them and the kit's otherwise, and the two differ in via rule
+# names and the TopMetal1 pitch, so every stage takes its views the same way.
+proc view {kind name} {
+    if {[file exists $::platform/$kind/$name]} { return $::platform/$kind/$name }
+    set library [expr {[string match RM_* $name] ? "sg13g2_sram" : "sg13g2_stdcell"}]
+    return $::kit/$library/$kind/$name
+}
+
+set macro_names {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set lef_files   [list [view lef sg13g2_tech.lef] [view lef sg13g2_stdcell.lef]]
+set slow_libs   [list [view lib sg13g2_stdcell_slow_1p08V_125C.lib]]
+foreach name $macro_names {
+    lappend lef_files [view lef $name.lef]
+    lappend slow_libs [view lib ${name}_slow_1p08V_125C.lib]
+}
+
+# Cells that no repair may pick: clock gates come from the wrappers, and fill, decap and
+# antenna cells are placed by their own steps.
+set dont_use_cells {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_dfrbp_2}
+
+# ---- Wire values --------------------------------------------------------------
+# The platform's fitted layer values, read in place. Signals route on Metal2 to Metal5.
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+
+# ---- Checkpoints --------------------------------------------------------------
+proc read_libraries {} {
+    foreach file $::slow_libs { read_liberty $file }
+}
+
+proc read_stage {} {
+    read_libraries
+    read_db $::env(FLOW_INPUT)
+    read_sdc $::sdc_file
+    source $::platform/setRC.tcl
+    set_extraction_rules_file $::platform/rcx_patterns.rules
+    set_dont_use $::dont_use_cells
+}
+
+proc write_stage {{def ""}} {
+    write_db $::env(FLOW_OUTPUT)
+    if {$def ne ""} { write_def $def }
+}
