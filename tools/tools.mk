@@ -15,6 +15,7 @@ PNR_RUN        = $(PNR) -exit -no_splash -threads $(THREADS)
 
 # ---- Simulation and equivalence ----------------------------------------------
 SIM           := poppy
+SIM_RUN        = $(SIM) sim --threads $(THREADS)
 EQUIV         := eqcheck
 
 # ---- Hooks --------------------------------------------------------------------
