@@ -95,7 +95,7 @@ $(FLOW_DIR)/global.odb: $(FLOW_DIR)/grid.odb FORCE
 
 # ---- Scan stitch --------------------------------------------------------------
 $(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/global.odb FORCE
-	$(call stage,scan_stitch,$<.sha256 $(SCAN_STITCH) $(STAGE_FILES),\
+	$(call stage,scan_stitch,$<.sha256 $(SCAN_STITCH) scripts/scan_order.py $(STAGE_FILES),\
 	    $(call STAGE_ENV,$<) $(PNR_RUN) $(SCAN_STITCH))
 
 # ---- Detailed placement -------------------------------------------------------
@@ -150,7 +150,7 @@ check-floorplan-bad:
 	done; \
 	echo "check-floorplan-bad: the check failed as it must"
 
-ci-flow: place check-floorplan check-floorplan-bad
+ci-flow: place check-floorplan check-floorplan-bad scan-check scan-check-bad
 
 signoff-early: $(FLOW_DIR)/placed.odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/placed.def --out build/signoff_early
@@ -159,3 +159,9 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha256 $(REPORTS) $(LOGS)
 
 FORCE:
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+include tb/scan/scan.mk

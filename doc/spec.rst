@@ -95,15 +95,17 @@ data alone and never on the handshake timing.
 -------------------------------------
 
 After reset, after an MBIST run and after any error, each stream is out of
-step. A stream out of step drops every word until one whose first bit is set.
-That word is kept at the head of its stream and waits.
+step. A stream out of step drops every word until one whose first bit is set,
+without counting them. That word is kept at the head of its stream and waits.
+The phases are compared only once both streams hold a first word.
 
 When both streams hold a first word, their phases are compared.
 
 * Both phases are valid (1 to 3) and equal. The field starts, and both words
   become word 0 of the field.
 * A phase is 0. That word is dropped, its stream stays out of step, and the
-  flag error counter counts once.
+  flag error counter counts once. When both phases are 0, both words are
+  dropped and the counter counts once.
 * The phases differ. One of them is exactly one ahead of the other in the
   cyclic order 1, 2, 3, 1. The word that is ahead is kept. The other stream's
   word is dropped, that stream stays out of step, and the phase error counter
@@ -124,7 +126,8 @@ block (x, y) = (k mod W, k div W).
   complete. This is a short field. The count error counter counts once and the
   field is ended (section 3.4). The word that ended it is kept as the first
   word of the next field on its stream, and the other stream drops words up
-  to its next first word.
+  to its next first word. When the next stream ends the field at word k,
+  previous word k has already been consumed and projected.
 * After a field completes, each stream waits for a first word. Any other word
   is dropped, and the count error counter counts once for each run of dropped
   words.
@@ -221,13 +224,14 @@ score(c) = sum over w of (256 - w.err) x max(0, T - |c.vx - w.vx| - |c.vy - w.vy
 The highest score wins. A tie goes to the lower err and then to the lower
 candidate index. The winner keeps the candidate's source bits, vx, vy and
 err. A block with no valid candidate gets an empty winner: vx = vy = 0,
-err = 255 and no source bit. T is 6 bits, so a term is at most 256 x 63 and a
+err = 255 and no source bit, sent as 0x000007F8 (plus sof). T is 6 bits, so a term is at most 256 x 63 and a
 score fits in 18 bits.
 
 6.3 Label
 ---------
 
-Pass 3 labels its winner w.
+Pass 3 labels its winner w. A candidate that carries both source bits also
+carries the other source.
 
 .. table:: Label of a pass-3 winner
 
@@ -281,7 +285,8 @@ Period a may start when all three conditions hold.
   y = a - base. A field that has ended (normally or early) counts as fully
   projected, and a blank row needs no input.
 * Period a - 1 has finished, with every winner and clear written.
-* WB3 has a free row: the output stage has sent every row up to a - 8.
+* WB3 has a free row: the output stage has issued the last read of every row
+  up to a - 8. Its output register holds the words already read.
 
 8.3 Projector lead
 ------------------
@@ -297,8 +302,8 @@ to a + 8), and the rule holds across field boundaries.
 ------------
 
 A projected-field word is cleared by the write that follows pass 3's read of
-it. The whole window (510 words in each bank) is cleared after reset and after
-every MBIST run, before the ready outputs rise.
+it. Every word of every bank (512 a bank, two a frame, 1,024 cycles) is
+cleared after reset and after every MBIST run, before the ready outputs rise.
 
 8.5 Field settings
 ------------------
@@ -459,7 +464,8 @@ domain alone has the effects below.
                  are low while it is asserted. After release the window is cleared,
                  the ready outputs rise, each stream drops words up to its next first
                  word, and the next field starts at R = 0. The field in progress is
-                 lost and not sent. APB and TAP registers keep their values.
+                 lost and not sent. APB and TAP registers keep their values, and
+                 the core takes the APB settings again within one handshake.
    presetn       APB registers return to their defaults and apb_ready stays low while
                  it is asserted. The core runs on: the field in progress and the
                  fields already started keep their settings, and the defaults reach

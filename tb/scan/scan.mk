@@ -1,0 +1,54 @@
+# ==============================================================================
+# scan.mk : scan chain check and scan shift simulation
+# ==============================================================================
+
+# Included by the Makefile after tools/tools.mk. SCAN_STAGE names the layout that
+# is checked and simulated: placed now, routed once the router has run.
+
+SCAN_STAGE    ?= placed
+SCAN_CHAINS   := $(REPORTS)/scan_chains.tsv
+SCAN_SIM_DIR  := build/scan/sim
+SCAN_CASES    := tests/cases/scan
+SCAN_SWAP     := 3:100:300
+
+.PHONY: scan-check scan-check-bad scan-sim scan-sim-bad scan-all
+
+# ---- Chain check --------------------------------------------------------------
+scan-check: $(FLOW_DIR)/$(SCAN_STAGE).odb
+	python3 scripts/check_scan.py --def $(FLOW_DIR)/$(SCAN_STAGE).def --chains $(SCAN_CHAINS)
+
+# The small case passes as stitched and must fail with its bad chain file.
+scan-check-bad:
+	@mkdir -p $(LOGS)
+	python3 scripts/check_scan.py --def $(SCAN_CASES)/scan_small.def --chains $(SCAN_CASES)/scan_small_chains.tsv
+	@if python3 scripts/check_scan.py --def $(SCAN_CASES)/scan_small.def --chains $(SCAN_CASES)/scan_bad_chains.tsv \
+	    > $(LOGS)/scan_check_bad.log 2>&1; then \
+	    echo "scan-check-bad: the check passed a bad chain file"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL)' $(LOGS)/scan_check_bad.log | sed 's/^/bad: /'
+	@echo "scan-check-bad: the check failed as it must"
+
+# ---- Shift simulation ---------------------------------------------------------
+$(SCAN_SIM_DIR)/$(SCAN_STAGE).v: $(FLOW_DIR)/$(SCAN_STAGE).odb
+	@mkdir -p $(SCAN_SIM_DIR)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_RUN) tb/scan/write_netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1
+
+scan-sim: $(SCAN_SIM_DIR)/$(SCAN_STAGE).v
+	$(if $(SIM_RUN),,$(error SIM_RUN, the simulator's command, is not set))
+	tb/scan/prepare_sim.sh $< $(SCAN_CHAINS) $(SCAN_SIM_DIR)/$(SCAN_STAGE)
+	cd $(SCAN_SIM_DIR)/$(SCAN_STAGE) && $(SIM_RUN) -f files.f --top scan_shift_tb > scan_shift.log 2>&1 \
+	    || { grep -E '^(PASS|FAIL)|passed|^chain' scan_shift.log; exit 1; }
+	@grep -E '^(PASS|FAIL)|passed' $(SCAN_SIM_DIR)/$(SCAN_STAGE)/scan_shift.log
+	@grep -qE '^[1-9][0-9]* passed, 0 failed' $(SCAN_SIM_DIR)/$(SCAN_STAGE)/scan_shift.log
+
+# Two elements of one chain exchanged in the bench's tables: the run must fail.
+scan-sim-bad: $(SCAN_SIM_DIR)/$(SCAN_STAGE).v
+	$(if $(SIM_RUN),,$(error SIM_RUN, the simulator's command, is not set))
+	tb/scan/prepare_sim.sh $< $(SCAN_CHAINS) $(SCAN_SIM_DIR)/bad $(SCAN_SWAP)
+	@if ( cd $(SCAN_SIM_DIR)/bad && $(SIM_RUN) -f files.f --top scan_shift_tb > scan_shift.log 2>&1 ); then \
+	    echo "scan-sim-bad: the bench passed exchanged elements"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL)|passed' $(SCAN_SIM_DIR)/bad/scan_shift.log | sed 's/^/bad: /'
+	@echo "scan-sim-bad: the bench failed as it must"
+
+scan-all: scan-check scan-check-bad scan-sim scan-sim-bad
