@@ -20,3 +20,4 @@ EQUIV         := eqcheck
 
 # ---- Hooks --------------------------------------------------------------------
 LOG_CHECK     := tools/check_log.sh
+FOUR_STATE_RUN   = tools/four_state.sh
