@@ -108,10 +108,12 @@ module pf_window
   assign vote_take  = vreq_valid & vreq_ready;
 
   // Lane decode
+  // An idle vote window can leave a lane enabled, so only a valid request
+  // may take a bank's address from the projector.
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
       for (int bank = 0; bank < PF_BANKS; bank++) begin
-        lane_hit[lane][bank] = vreq_lane_en[lane] & (vreq_bank[lane] == 3'(bank));
+        lane_hit[lane][bank] = vreq_valid & vreq_lane_en[lane] & (vreq_bank[lane] == 3'(bank));
       end
     end
   end
