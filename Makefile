@@ -165,3 +165,24 @@ FORCE:
 # ==============================================================================
 
 include tb/scan/scan.mk
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+.PHONY: ci model-check four-state signoff-function
+
+ci:
+	scripts/ci.sh
+
+# Generated cases equal to the model's output, and the model's own rule checks
+model-check:
+	python3 model/gen_cases.py --check
+	python3 -m pytest -q model
+
+four-state:
+	$(FOUR_STATE_RUN) build/four_state
+
+# Sign-off's function group without gate-level runs: design, bench, coverage and mutants
+signoff-function:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff_function

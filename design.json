@@ -58,14 +58,32 @@
   ],
   "bench": {
     "top": "myrtle_vfi_tb",
-    "files": [],
+    "files": [
+      "tb/vfi_tb_pkg.sv",
+      "tb/vfi_stream_source.sv",
+      "tb/vfi_apb_master.sv",
+      "tb/vfi_tap_master.sv",
+      "tb/myrtle_vfi_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=fields",
+      "+test=motion",
+      "+test=edges",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=tap_reset",
+      "+test=mbist",
+      "+test=stalls",
+      "+test=apb"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/vfi_model.py",
