@@ -115,8 +115,9 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.odb FORCE
 	$(call stage,picture,$<.sha256 flow/picture.tcl,\
 	    FLOW_DEF=$(FLOW_DIR)/placed.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
 
+# A small copy for the README, reduced to 64 colours
 doc-picture: $(FLOW_DIR)/placed.png
-	cp $< doc/placement.png
+	convert $< -resize 640x -colors 64 doc/placement.png
 
 # ---- Timing by mode -----------------------------------------------------------
 MODES        := func mbist jtag scan_shift scan_capture
