@@ -82,7 +82,8 @@
       "+test=tap_reset",
       "+test=mbist",
       "+test=stalls",
-      "+test=apb"
+      "+test=apb",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

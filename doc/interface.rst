@@ -79,7 +79,9 @@ The APB slave takes 32-bit transfers with no wait state: apb_ready is high in
 the first access cycle. Addresses are decoded on apb_addr[11:2]. Unmapped
 addresses read 0 and writes to them are ignored, both with apb_slverr high.
 A write to a read-only register is ignored with apb_slverr high. apb_ready is
-low while presetn is asserted.
+low while presetn is asserted and for the two pclk cycles of the reset
+synchroniser after its release, so the first transfer after presetn can see
+up to two wait states.
 
 .. table:: Register map
 
