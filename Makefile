@@ -186,4 +186,20 @@ four-state:
 
 # Sign-off's function group without gate-level runs: design, bench, coverage and mutants
 signoff-function:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# ==============================================================================
+# Equivalence
+# ==============================================================================
+
+.PHONY: equiv equiv-bad
+
+EQUIV_DIR    := build/equiv
+
+# The placed netlist against the RTL, with scan_en at 0 and the macros compared at their pins
+equiv: $(FLOW_DIR)/placed.odb
+	EQUIV_RTL="$(RTL_FILES)" tools/equiv.sh $< $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed
+
+# The same check on a copy with one gate inverted, which passes only when the check fails
+equiv-bad: $(FLOW_DIR)/placed.odb
+	EQUIV_RTL="$(RTL_FILES)" tools/equiv.sh --fault $< $(SYNTH_DIR)/stages $(EQUIV_DIR)/fault

@@ -597,3 +597,142 @@ runs its block-passes, and reports the period finished four cycles after its
 last clear was accepted, so that the clear is written before any projector
 update is read from that row slot. The projector likewise reports an input
 row projected four cycles after its last update was accepted.
+
+14. Floorplan
+=============
+
+14.1 Outline
+------------
+
+The die is a 3:2 rectangle sized from 53% starting utilisation, counted as
+synthesised cell area plus macro area over the core. The derivation is given
+below for the synthesis of the full RTL at 18 comparators.
+
+.. table:: Outline derivation
+
+   ======================================  ======================
+   Item                                    Value
+   ======================================  ======================
+   synthesised cell area                   523,828 um2
+   macro area (8 x 150,102 + 6 x 150,651)  2,104,720 um2
+   core at 53%                             4.96 mm2, 1,818 um high at 3:2
+   WB column (6 x 219.77 + 3 x 144 + 80)   1,830.62 um
+   core (485 rows of 3.78 um)              2,750.40 x 1,833.30 um
+   die                                     2,770.56 x 1,855.98 um
+   utilisation at the floorplan            52.1%
+   ======================================  ======================
+
+The WB column at full core height sets the height, so the core is 0.9%
+larger than 53% alone would give.
+
+14.2 Macros and channels
+------------------------
+
+The PF banks stand in face-to-face pairs across channels that hold their
+read registers and merge logic, and the WB banks in one column at full
+height beside them. Only R0 and MX are used, so the macros' Metal4 supply
+pins stay vertical. Every macro keeps a 20 um keep-out and stands at least
+40 um from its neighbours, and no cell is placed in a channel narrower than
+40 um. The arrangement is listed below, north first.
+
+.. table:: Macro rows
+
+   =========================  =================  ===========================
+   Row                        Orientation        Faces
+   =========================  =================  ===========================
+   north strip                -                  APB, TAP, MBIST, synchronisers
+   PF6, PF7                   R0, pins down      RMW channel B
+   PF4, PF5                   MX, pins up        RMW channel B
+   central band (648 um)      -                  ME front end, projector,
+                                                 vote array and windows
+   PF2, PF3                   R0, pins down      RMW channel A
+   PF0, PF1                   MX, pins up        RMW channel A
+   WB3_0 .. WB1_1 (column)    R0 and MX pairs    WB channels of 144 um
+   east strip                 -                  output stage, east ports
+   =========================  =================  ===========================
+
+The SRAM read data goes to capture registers placed in bands within 30 um of
+each macro's pin edge, because the read leaves only about 1.2 ns of the cycle
+(section 17).
+
+14.3 Pins
+---------
+
+The ME ports and clk sit at mid-height on the west edge beside the central
+band, the output ports on the east edge, and the APB, JTAG and scan ports on
+the north edge. Signals use Metal1 to Metal5. The supply grid uses Metal5 and
+TopMetal1, and TopMetal2 is the chip's.
+
+15. Clock tree
+==============
+
+The tree is built with the targets below, all at the slow corner.
+
+.. table:: Clock tree targets
+
+   ===========================================  ==========================
+   Group                                        Target
+   ===========================================  ==========================
+   ME port registers (insertion from clk pin)   under 1.85 ns
+   mean arrival of the core tree                under 2.3 ns
+   registers on any port path                   within 0.5 ns of the mean
+   SRAM clock pins, BIST clock pins included    0.3 to 0.5 ns before the
+                                                registers around them
+   TAP registers in the scan modes              within 1.5 ns of the tck mean
+   leaf fanout                                  at most 8
+   ===========================================  ==========================
+
+The ME port registers hang on a short branch near the clock port because
+their budget counts from the clock pin. Clocking the SRAMs early relieves the
+0.85 to 1.05 ns hold time of their address and data pins and adds margin to
+the read. scan_en is built as a buffer tree.
+
+16. Power grid
+==============
+
+Standard-cell rails on Metal1 join vertical TopMetal1 straps through a via
+stack at every crossing. Horizontal Metal5 stripes over the macros cross
+their Metal4 supply pins and join the TopMetal1 straps. VDDARRAY joins VDD.
+The chip feeds each rail through five taps on TopMetal1 at
+x = (2i + 1) W / 10 (i = 0 to 4, W the die width) on the horizontal centre
+line, VDD 10 um left and VSS 10 um right of each point.
+
+The static drop limit is 2% of the supply at 1.25 times the workload's power,
+so 1.6% at the workload's power, which is what sign-off measures. At the
+typical 1.2 V this is 19.2 mV on each rail.
+
+17. Timing budgets
+==================
+
+The port budgets follow from the shares of the period that the chip gives to
+the logic outside. The ME ports count from the clock pin, because the motion
+estimator's netlist is frozen and its flops are clocked from the same pin.
+The other ports count from the mean clock arrival.
+
+.. table:: Port budgets
+
+   ==============  ===============  ===============  ==========================
+   Ports           Outside          Inside           Reference
+   ==============  ===============  ===============  ==========================
+   me_*            65%, 5.471 ns    2.946 ns         clk pin
+   out_*           40%, 3.367 ns    5.050 ns         mean arrival of clk
+   apb_*           50%, 10 ns       10 ns            mean arrival of pclk
+   jtag_*, scan_*  40%, 20 ns       30 ns            mean arrival of tck
+   others (scan)   40% of tck       30 ns            mean arrival of tck
+   ==============  ===============  ===============  ==========================
+
+For me_prev_ready and me_next_ready the 2.946 ns, less 0.253 ns of
+uncertainty and 5% derate, must hold the ME branch's insertion delay and
+about 0.7 ns of clock-to-output and port buffer, which sets the 1.85 ns
+branch limit. The ME inputs see a minimum outside delay of zero, so they need
+hold delay equal to that insertion, up to about 2 ns at the slow corner.
+
+The SRAM read takes 6.4 to 6.7 ns at the slow corner plus 5% derate, which
+leaves about 1.2 ns of the 8.417 ns cycle for the wire to the capture
+register and its setup. The merge path of a PF bank then runs from the
+capture register to the macro's write pins in one cycle (section 9.2).
+
+Every crossing between the three asynchronous clocks is bounded by the
+faster clock's period with the tree delays left out, and has no hold
+relation. rst_n and presetn are bounded by one period of their own clock,
+since their release is resynchronised.

@@ -323,7 +323,17 @@ def case_errors():
     for phase in (2, 3, 1):
         send(*scene(12), phase)
 
-    expected = (4, 2, 1, 11)
+    # streams one field apart the other way, across the wrap from 3 to 1
+    case.words(vfi.NEXT, scene(12)[1], 3, None, tags)
+    for phase in (1, 2):
+        send(*scene(12), phase)
+
+    # the previous stream one ahead of a phase-1 next field
+    case.words(vfi.NEXT, scene(12)[1], 1, None, tags)
+    for phase in (2, 3):
+        send(*scene(12), phase)
+
+    expected = (4, 4, 1, 15)
     case.checks.append(("counters %s" % (expected,),
                         lambda result: result.counters.registers() == expected))
     return case

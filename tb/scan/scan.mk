@@ -9,7 +9,7 @@ SCAN_STAGE    ?= placed
 SCAN_CHAINS   := $(REPORTS)/scan_chains.tsv
 SCAN_SIM_DIR  := build/scan/sim
 SCAN_CASES    := tests/cases/scan
-SCAN_SWAP     := 3:100:300
+SCAN_EXCHANGE := 3:100:300
 
 .PHONY: scan-check scan-check-bad scan-sim scan-sim-bad scan-all
 
@@ -44,7 +44,7 @@ scan-sim: $(SCAN_SIM_DIR)/$(SCAN_STAGE).v
 # Two elements of one chain exchanged in the bench's tables: the run must fail.
 scan-sim-bad: $(SCAN_SIM_DIR)/$(SCAN_STAGE).v
 	$(if $(SIM_RUN),,$(error SIM_RUN, the simulator's command, is not set))
-	tb/scan/prepare_sim.sh $< $(SCAN_CHAINS) $(SCAN_SIM_DIR)/bad $(SCAN_SWAP)
+	tb/scan/prepare_sim.sh $< $(SCAN_CHAINS) $(SCAN_SIM_DIR)/bad $(SCAN_EXCHANGE)
 	@if ( cd $(SCAN_SIM_DIR)/bad && $(SIM_RUN) -f files.f --top scan_shift_tb > scan_shift.log 2>&1 ); then \
 	    echo "scan-sim-bad: the bench passed exchanged elements"; exit 1; \
 	fi
