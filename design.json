@@ -83,7 +83,7 @@
       "+test=mbist",
       "+test=stalls",
       "+test=apb",
-      "+test=stalls +seed=2"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",
