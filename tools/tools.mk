@@ -12,6 +12,8 @@ SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 # ---- Place and route ---------------------------------------------------------
 PNR           := laypnr
 PNR_RUN        = $(PNR) -exit -no_splash -threads $(THREADS)
+PNR_HOOKS     := tools/pnr_hooks.tcl
+export FLOW_HOOKS := $(PNR_HOOKS)
 
 # ---- Simulation and equivalence ----------------------------------------------
 SIM           := poppy
