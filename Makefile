@@ -27,11 +27,11 @@ all: place
 # ==============================================================================
 
 # A stage runs again only when the content of its inputs changes. The recipe hashes the files named in $(2) and
-# the command, and skips the stage while that hash equals the one kept beside its output. Stamps of earlier
+# the command, less its thread count, and skips the stage while that hash equals the one kept beside its output. Stamps of earlier
 # stages count among the inputs, so a change reaches every later stage. Times go to reports/times.txt.
 define stage
 	@mkdir -p $(REPORTS) $(LOGS)
-	@hash=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { sha256sum $(2); echo '$(subst -threads $(THREADS),-threads,$(3))'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $@ ] && [ "$$(cat $@.sha256 2>/dev/null)" = "$$hash" ]; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
@@ -129,6 +129,129 @@ timing-modes: $(FLOW_DIR)/placed.odb
 	    $(LOG_CHECK) $(LOGS)/timing_$$mode.log || exit 1; \
 	    echo "$$mode: $$(tr '\n' ' ' < $(REPORTS)/timing_$$mode.txt)"; \
 	done
+
+# ==============================================================================
+# Clock tree and routing
+# ==============================================================================
+
+# The stages after placement repair and time both corners, and read the layout tool's own options from the hooks.
+ROUTE_FILES  := $(STAGE_FILES) $(PNR_HOOKS)
+
+.PHONY: cts groute route fill eco final gds views clock-report layout-picture doc-layout signoff signoff-timing
+
+# ---- Clock tree ---------------------------------------------------------------
+cts: $(FLOW_DIR)/cts.odb
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb FORCE
+	$(call stage,cts,$<.sha256 flow/cts.tcl $(ROUTE_FILES),\
+	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/cts.tcl)
+	@cat $(REPORTS)/cts_slack.txt
+
+# ---- Global route -------------------------------------------------------------
+groute: $(FLOW_DIR)/groute.odb
+
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/cts.odb FORCE
+	$(call stage,groute,$<.sha256 flow/global_route.tcl $(ROUTE_FILES),\
+	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/global_route.tcl)
+	@cat $(REPORTS)/groute_slack.txt
+
+# ---- Detailed route -----------------------------------------------------------
+route: $(FLOW_DIR)/route.odb
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/groute.odb FORCE
+	$(call stage,route,$<.sha256 flow/detail_route.tcl $(ROUTE_FILES),\
+	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/detail_route.tcl)
+	@cat $(REPORTS)/route.txt
+
+# ---- Filler cells -------------------------------------------------------------
+fill: $(FLOW_DIR)/filled.odb
+
+$(FLOW_DIR)/filled.odb: $(FLOW_DIR)/route.odb FORCE
+	$(call stage,fill,$<.sha256 flow/fill.tcl $(ROUTE_FILES),\
+	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/fill.tcl)
+
+# ---- ECO ----------------------------------------------------------------------
+# The flow constraints leave the resets without hold checks, so each mode's hold and removal misses are listed on
+# the filled layout, and each gets a delay cell.
+eco: $(FLOW_DIR)/eco.odb
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/filled.odb FORCE
+	$(call stage,eco,$<.sha256 flow/hold_endpoints.tcl flow/eco.tcl $(ROUTE_FILES),\
+	    rm -f $(REPORTS)/hold_*.tsv; \
+	    for mode in $(MODES); do FLOW_MODE=$$mode $(call STAGE_ENV,$<) $(PNR_RUN) flow/hold_endpoints.tcl || exit 1; done; \
+	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/eco.tcl)
+	@cat $(REPORTS)/eco.txt
+
+# ---- Final views --------------------------------------------------------------
+# final.odb with its DEF, netlists and SPEF beside it.
+final: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb FORCE
+	$(call stage,final,$<.sha256 flow/final.tcl $(ROUTE_FILES),\
+	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/final.tcl)
+	@cat $(REPORTS)/final_slack.txt
+
+# ---- GDS ----------------------------------------------------------------------
+PYTHON_EXE   ?= python3
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
+	$(call stage,gds,$<.sha256 flow/gds.py,\
+	    $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@)
+
+# ---- Hand-off views -----------------------------------------------------------
+# GDS, netlist and SPEF come from the stages above. A timing model for each corner, the abstract and the functional
+# constraints go to views/.
+VIEWS_DIR    := $(FLOW_DIR)/views
+
+views: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR) $(LOGS)
+	@for corner in slow typ fast; do \
+	    FLOW_CORNER=$$corner FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_VIEWS=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl \
+	        > $(LOGS)/views_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
+# ---- Clock report -------------------------------------------------------------
+# Insertion delay by register group on the tree as built, or on the routed layout with CLOCK_STAGE=final.
+CLOCK_STAGE  ?= cts
+
+clock-report:
+	@test -f $(FLOW_DIR)/$(CLOCK_STAGE).odb || { echo "clock-report: build $(CLOCK_STAGE) first"; exit 1; }
+	@mkdir -p $(REPORTS) $(LOGS)
+	FLOW_REPORTS=$(REPORTS) FLOW_INPUT=$(FLOW_DIR)/$(CLOCK_STAGE).odb CLOCK_PARASITICS=$(if $(filter cts,$(CLOCK_STAGE)),placement,routed) \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || { tail -n 20 $(LOGS)/clock_report.log; exit 1; }
+	@cat $(REPORTS)/clock_report.txt
+
+# ---- Layout picture -----------------------------------------------------------
+layout-picture: $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb FORCE
+	$(call stage,layout_picture,$<.sha256 flow/picture.tcl,\
+	    FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
+
+doc-layout: $(FLOW_DIR)/final.png
+	convert $< -resize 640x -colors 64 doc/layout.png
+
+# ---- Sign-off -----------------------------------------------------------------
+# The whole run takes most of an hour and about 30 GB, so only one runs at a time. signoff-timing is the short
+# check between layouts.
+# The sign-off command, then the project's own checks on the routed design. Every step runs, and the target fails
+# if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: $(FLOW_DIR)/final.gds
+	@failed=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full || failed=1; \
+	$(MAKE) --no-print-directory scan-check scan-sim SCAN_STAGE=final || failed=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || failed=1; \
+	$(FOUR_STATE_RUN) build/four_state || failed=1; \
+	exit $$failed
+
+signoff-timing: $(FLOW_DIR)/final.gds
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff_timing
 
 # ==============================================================================
 # Checks

@@ -19,9 +19,11 @@ proc view {kind name} {
 set macro_names {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set lef_files   [list [view lef sg13g2_tech.lef] [view lef sg13g2_stdcell.lef]]
 set slow_libs   [list [view lib sg13g2_stdcell_slow_1p08V_125C.lib]]
+set fast_libs   [list [view lib sg13g2_stdcell_fast_1p32V_m40C.lib]]
 foreach name $macro_names {
     lappend lef_files [view lef $name.lef]
     lappend slow_libs [view lib ${name}_slow_1p08V_125C.lib]
+    lappend fast_libs [view lib ${name}_fast_1p32V_m55C.lib]
 }
 
 # Cells that no repair may pick: clock gates come from the wrappers, and fill, decap and
@@ -33,13 +35,25 @@ set dont_use_cells {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_antennanp
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 
+# ---- Tool settings ------------------------------------------------------------
+# Options that only the installed layout tool takes come from the tool layer, and are empty without it.
+set tree_options   {}
+if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
+
 # ---- Checkpoints --------------------------------------------------------------
-proc read_libraries {} {
-    foreach file $::slow_libs { read_liberty $file }
+# Stages after the clock tree repair both corners. The fast corner's SRAM views are the kit's -55 C ones.
+proc read_libraries {{corners slow}} {
+    if {$corners eq "slow"} {
+        foreach file $::slow_libs { read_liberty $file }
+        return
+    }
+    define_corners slow fast
+    foreach file $::slow_libs { read_liberty -corner slow $file }
+    foreach file $::fast_libs { read_liberty -corner fast $file }
 }
 
-proc read_stage {} {
-    read_libraries
+proc read_stage {{corners slow}} {
+    read_libraries $corners
     read_db $::env(FLOW_INPUT)
     read_sdc $::sdc_file
     source $::platform/setRC.tcl

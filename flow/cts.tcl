@@ -1,0 +1,205 @@
+# ==============================================================================
+# cts.tcl : clock tree, scan enable tree and timing repair
+# ==============================================================================
+
+source flow/setup.tcl
+read_stage {slow fast}
+
+set_routing_layers -signal Metal2-Metal5
+set reports $::env(FLOW_REPORTS)
+set block   [ord::get_db_block]
+set dbu     [$block getDefUnits]
+
+proc um_to_dbu {value} { expr {round($value * $::dbu)} }
+
+# ==============================================================================
+# Clock muxes
+# ==============================================================================
+
+# The test_mode muxes sit in front of every core and APB register, so each is put beside its functional clock port.
+# The ME port registers then hang on a short branch, and tck takes the long way, which only the scan modes see.
+foreach {mux port} {u_clk_mux_core.u_mux clk u_clk_mux_apb.u_mux pclk} {
+    set inst [$block findInst $mux]
+    set pin  [[$block findBTerm $port] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [um_to_dbu 10])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [um_to_dbu 10])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# ==============================================================================
+# Scan enable tree
+# ==============================================================================
+
+# Placement repair left scan_en on a deep irregular chain of buffers and inverter pairs. The chain behind the port
+# buffer is taken out, and a tree is built bottom up: the loads are split by recursive bisection into groups of
+# eight, and each group gets a buffer at its centre, until eight or fewer loads are left on the port buffer.
+proc bisect {items size} {
+    if {[llength $items] <= $size} { return [list $items] }
+    set xs {}
+    set ys {}
+    foreach item $items {
+        lappend xs [lindex $item 0]
+        lappend ys [lindex $item 1]
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $items]
+    set groups [expr {([llength $items] + $size - 1) / $size}]
+    set half   [expr {(($groups + 1) / 2) * $size}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+proc load_items {net} {
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend items [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    return $items
+}
+
+set port_net   [[$block findBTerm scan_en] getNet]
+set port_loads [$port_net getITerms]
+if {[llength $port_loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "scan_en should drive exactly one port buffer"
+}
+set port_buffer [[lindex $port_loads 0] getInst]
+
+# Every load moves to the port buffer's net, so each must see an even number of inverters in the old chain.
+set root_net  [[$port_buffer findITerm X] getNet]
+set old_cells {}
+set loads     {}
+set nets      [list [list $root_net 0]]
+while {[llength $nets]} {
+    lassign [lindex $nets 0] net parity
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            lappend old_cells $inst
+            lappend nets [list [[$inst findITerm X] getNet] $parity]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            lappend old_cells $inst
+            lappend nets [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
+        } else {
+            if {$parity} { error "scan_en reaches [$inst getName] inverted" }
+            lappend loads $iterm
+        }
+    }
+}
+set old_nets {}
+foreach inst $old_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend old_nets [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+foreach net $old_nets { odb::dbNet_destroy $net }
+
+set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set level      0
+while {[llength [load_items $root_net]] > 8} {
+    set cell [lindex $tree_cells [expr {min($level, [llength $tree_cells] - 1)}]]
+    foreach group [bisect [load_items $root_net] 8] {
+        set x 0
+        set y 0
+        set pins {}
+        foreach item $group {
+            set x [expr {$x + [lindex $item 0]}]
+            set y [expr {$y + [lindex $item 1]}]
+            lappend pins [lindex $item 2]
+        }
+        set location [list [expr {$x / double([llength $group]) / $dbu}] [expr {$y / double([llength $group]) / $dbu}]]
+        insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+            -buffer_name scan_en_tree_$level -net_name scan_en_tree_$level
+    }
+    incr level
+}
+foreach inst [$block getInsts] {
+    if {[string match scan_en_tree_* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+set scan_en_levels $level
+
+detailed_placement
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# ---- Latency plan -------------------------------------------------------------
+# The tree aims at a mean of 2.0 ns. The ME port registers count their budget from the clock pin, so their branch
+# aims at 1.65 ns. SRAM clock pins, BIST clocks included, aim 0.4 ns ahead of the tree for the macros' long hold
+# times. The pin latencies are removed once the tree is built.
+set me_pins {}
+foreach pin [get_fanout -from [get_ports -filter "direction == input" me_*] -endpoints_only] {
+    if {[get_property $pin is_port]} continue
+    set clock_pin [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+    if {[llength $clock_pin]} { lappend me_pins [get_full_name $clock_pin] }
+}
+foreach cell [get_fanin -to [get_ports -filter "direction == output" me_*] -startpoints_only -only_cells] {
+    if {![get_property $cell is_sequential]} continue
+    lappend me_pins [get_full_name [get_pins [get_full_name $cell]/CLK]]
+}
+set me_pins   [get_pins [lsort -unique $me_pins]]
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_*"] -filter "name =~ *CLK"]
+set_clock_latency 2.0 [get_clocks clk]
+set_clock_latency -clock clk 1.65 $me_pins
+set_clock_latency -clock clk 1.6 $sram_pins
+
+clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
+report_cts -out_file $reports/cts.txt
+
+unset_clock_latency [get_clocks clk]
+unset_clock_latency $me_pins
+unset_clock_latency $sram_pins
+
+# ---- Timing repair on the built tree ------------------------------------------
+# The port budgets count from the tree's mean arrival, so the constraints are read again with the tree in place.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup
+# Hold is repaired to 0.1 ns at both corners, to leave room for the SRAMs' long hold times after extraction.
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose -report_file_name $reports/cts_placement_faults.txt
+global_connect
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+estimate_parasitics -placement
+report_worst_slack -max                                                    >  $reports/cts_slack.txt
+report_tns                                                                 >> $reports/cts_slack.txt
+report_worst_slack -min                                                    >> $reports/cts_slack.txt
+report_tns -min                                                            >> $reports/cts_slack.txt
+report_checks -path_delay max -group_path_count 10 -format end             >  $reports/cts_endpoints.txt
+report_checks -path_delay min -group_path_count 10 -format end             >> $reports/cts_endpoints.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/cts_paths.txt
+report_design_area                                                         >  $reports/cts_area.txt
+set record [open $reports/scan_en_tree.txt w]
+puts $record [format "removed_cells        %d" [llength $old_cells]]
+puts $record [format "tree_levels          %d" $scan_en_levels]
+close $record
+
+write_stage
