@@ -47,16 +47,17 @@ The first review covered the architecture as planned before any RTL.
                    Reset for two edges, breaking a TMS sequence    release is timed as a tck input (spec 11.2).    first tck edge after release)
                    started on the first edge.
    F8    medium    In scan shift the reset synchronisers sat in    In test_mode the reset wrappers pass the reset  scan shift simulation through every
-                   the chains, so a shifted 0 reset a domain.      ports through (spec 12.1).                      chain (not run yet)
+                   the chains, so a shifted 0 reset a domain.      ports through (spec 12.1).                      chain of the routed netlist; bench
+                                                                                                                   run test_mode
    F9    high      The drawn floorplan needed 2,759 um of a        West strip removed, WB column at full height    floorplan check in CI and the
                    2,740 um core, and the WB stack left 37 um      with 144 um channels, macros 40 um apart.       placement picture
                    channels.
-   F10   high      Metal1 rails and Metal5 stripes were both       Metal1 rails join vertical TopMetal1 straps;    signoff grid and ir checks (not run
-                   horizontal, so most rails had no path to        Metal5 stripes serve the macros' Metal4 pins.   yet)
+   F10   high      Metal1 rails and Metal5 stripes were both       Metal1 rails join vertical TopMetal1 straps;    signoff grid and ir checks (run
+                   horizontal, so most rails had no path to        Metal5 stripes serve the macros' Metal4 pins.   route-1: drop 0.26%)
                    TopMetal1.
    F11   medium    A 1.5 ns ME branch under a 1.8 to 2.2 ns tree   ME branch under 1.85 ns, tree mean under        signoff clocks check in every mode
-                   left no legal window for the port registers;    2.3 ns, ME input hold padding up to 2 ns, TAP   and corner (not run yet)
-                   the TAP sat 1.7 to 1.9 ns from the tck mean.    branch delayed in scan modes.
+                   left no legal window for the port registers;    2.3 ns, ME input hold padding up to 2 ns, TAP   and corner, and the clock report
+                   the TAP sat 1.7 to 1.9 ns from the tck mean.    branch delayed in scan modes.                   (run route-1)
    ====  ========  ==============================================  ==============================================  =====================================
 
 1.2 Second review

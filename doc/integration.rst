@@ -15,18 +15,21 @@ sources.
 
 .. table:: Views
 
-   ===============  ==============================  ===========================================
-   View             Target                          Content
-   ===============  ==============================  ===========================================
-   GDS              build/flow/final.gds            merged layout with the kit's cells and SRAMs
-   LEF              build/handoff/myrtle_vfi.lef    abstract with pins and obstructions
-   Liberty          build/handoff/myrtle_vfi_*.lib  timing model, one file a corner
-   netlist          build/flow/final.v              routed netlist with scan and fill
-   SPEF             build/handoff/myrtle_vfi_*.spef parasitics, one file a corner
-   SDC              constraints/                    one set a mode (func, mbist, jtag,
-                                                    scan_shift, scan_capture)
-   test description doc/test.rst                    chains, lockups, TAP and MBIST access
-   ===============  ==============================  ===========================================
+   ================  ==================================  ============================================
+   View              Target                              Content
+   ================  ==================================  ============================================
+   GDS               build/flow/views/final.gds          merged layout with the kit's cells and SRAMs
+   LEF               build/flow/views/myrtle_vfi.lef     abstract with pins and obstructions
+   Liberty           build/flow/views/myrtle_vfi_*.lib   timing model for the slow, typical and fast
+                                                         corners, each written in a session of its own
+   netlist           build/flow/views/final.v            routed netlist with scan and fill
+   SPEF              build/flow/views/final.spef         parasitics of the routed layout
+   SDC               build/flow/views/myrtle_vfi.sdc     functional constraints; constraints/ holds
+                                                         one set a mode
+   test description  doc/test.rst                        chains, lockups, TAP and MBIST access
+   ================  ==================================  ============================================
+
+``make views`` builds them from the routed database.
 
 2. Placement in the chip
 ========================

@@ -219,7 +219,7 @@ B included, that lie inside the field and are not empty.
 
 Each valid candidate c is scored against every voter w:
 
-score(c) = sum over w of (256 - w.err) x max(0, T - |c.vx - w.vx| - |c.vy - w.vy|)
+score(c) = sum over w of (256 - w.err) x max(0, T - abs(c.vx - w.vx) - abs(c.vy - w.vy))
 
 The highest score wins. A tie goes to the lower err and then to the lower
 candidate index. The winner keeps the candidate's source bits, vx, vy and
@@ -240,7 +240,7 @@ carries the other source.
    =========  =================================================================
    normal     w carries both source bits, or some valid candidate carries the
               other source bit and lies within T of w
-              (|c.vx - w.vx| + |c.vy - w.vy| < T), or w is empty
+              (abs(c.vx - w.vx) + abs(c.vy - w.vy) < T), or w is empty
    covered    otherwise, when w carries from_prev alone
    uncovered  otherwise, when w carries from_next alone
    =========  =================================================================
@@ -436,15 +436,15 @@ returns to idle from its own reset and waits for the other.
 
 .. table:: Crossings
 
-   ==============================  ==========  ==================================
-   Signals                         Direction   Scheme
-   ==============================  ==========  ==================================
-   field settings (W, H, T)        pclk to clk held data, four-phase handshake
-   counters and status             clk to pclk held data, four-phase handshake
-   MBIST_CTRL (run, port, macro)   tck to clk  run synchronised, selection held
-   MBIST result                    clk to tck  done and busy synchronised,
-                                               result held while done
-   ==============================  ==========  ==================================
+   ==============================  ============  =====================================
+   Signals                         Direction     Scheme
+   ==============================  ============  =====================================
+   field settings (W, H, T)        pclk to clk   held data, four-phase handshake
+   counters and status             clk to pclk   held data, four-phase handshake
+   MBIST_CTRL (run, port, macro)   tck to clk    run synchronised, selection held
+   MBIST result                    clk to tck    done and busy synchronised, result
+                                                 held while done
+   ==============================  ============  =====================================
 
 11.2 Resets
 -----------
@@ -681,6 +681,12 @@ The tree is built with the targets below, all at the slow corner.
    TAP registers in the scan modes              within 1.5 ns of the tck mean
    leaf fanout                                  at most 8
    ===========================================  ==========================
+
+Each test_mode clock mux is placed beside its functional clock port, so that
+the functional clock does not cross the die before the tree begins, and tck
+takes the long way, which only the scan modes see. The tree is built to a
+latency plan: 2.0 ns for the core registers, 1.65 ns for the ME port
+registers and 1.6 ns for every SRAM clock pin.
 
 The ME port registers hang on a short branch near the clock port because
 their budget counts from the clock pin. Clocking the SRAMs early relieves the
