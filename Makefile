@@ -215,15 +215,26 @@ views: $(FLOW_DIR)/final.gds
 	@ls $(VIEWS_DIR)
 
 # ---- Clock report -------------------------------------------------------------
-# Insertion delay by register group on the tree as built, or on the routed layout with CLOCK_STAGE=final.
-CLOCK_STAGE  ?= cts
+# Insertion delay by register group on the tree as built, or on the routed layout with CLOCK_STAGE=final. The
+# report ends with a verdict against the clock tree targets, and the target fails on any miss. Layouts before
+# the router are timed from placement parasitics.
+CLOCK_STAGE   ?= cts
+CLOCK_REPORTS ?= $(REPORTS)
+CLOCK_LOG     ?= $(LOGS)/clock_report.log
 
 clock-report:
 	@test -f $(FLOW_DIR)/$(CLOCK_STAGE).odb || { echo "clock-report: build $(CLOCK_STAGE) first"; exit 1; }
-	@mkdir -p $(REPORTS) $(LOGS)
-	FLOW_REPORTS=$(REPORTS) FLOW_INPUT=$(FLOW_DIR)/$(CLOCK_STAGE).odb CLOCK_PARASITICS=$(if $(filter cts,$(CLOCK_STAGE)),placement,routed) \
-	    $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || { tail -n 20 $(LOGS)/clock_report.log; exit 1; }
-	@cat $(REPORTS)/clock_report.txt
+	@mkdir -p $(CLOCK_REPORTS) $(dir $(CLOCK_LOG))
+	@rm -f $(CLOCK_REPORTS)/clock_report.txt
+	@status=0; \
+	FLOW_REPORTS=$(CLOCK_REPORTS) FLOW_INPUT=$(FLOW_DIR)/$(CLOCK_STAGE).odb \
+	    CLOCK_PARASITICS=$(if $(filter route filled eco final,$(CLOCK_STAGE)),routed,placement) \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_LOG) 2>&1 || status=1; \
+	if [ -f $(CLOCK_REPORTS)/clock_report.txt ]; then cat $(CLOCK_REPORTS)/clock_report.txt; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^CLOCK_REPORT PASS' $(CLOCK_REPORTS)/clock_report.txt 2>/dev/null; then \
+	    grep -q '^CLOCK_REPORT' $(CLOCK_REPORTS)/clock_report.txt 2>/dev/null || tail -n 20 $(CLOCK_LOG); \
+	    echo "clock-report: FAIL on $(CLOCK_STAGE)"; exit 1; \
+	fi
 
 # ---- Layout picture -----------------------------------------------------------
 layout-picture: $(FLOW_DIR)/final.png
@@ -248,6 +259,8 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory scan-check scan-sim SCAN_STAGE=final || failed=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || failed=1; \
 	$(FOUR_STATE_RUN) build/four_state || failed=1; \
+	$(MAKE) --no-print-directory netlist-four-state || failed=1; \
+	$(MAKE) --no-print-directory netlist-mbist || failed=1; \
 	exit $$failed
 
 signoff-timing: $(FLOW_DIR)/final.gds
@@ -283,6 +296,63 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha256 $(REPORTS) $(LOGS)
 
 FORCE:
+
+# ==============================================================================
+# Routed netlist checks
+# ==============================================================================
+
+.PHONY: clock-report-bad netlist-four-state netlist-four-state-bad netlist-mbist netlist-mbist-bad
+
+ROUTED_NETLIST := $(FLOW_DIR)/final.v
+ROUTED_CHECKS  := build/routed_checks
+
+# The clock verdict on the placed layout, before the tree is built. It passes only when the verdict fails.
+clock-report-bad:
+	@mkdir -p $(ROUTED_CHECKS)/clock_bad
+	@if $(MAKE) --no-print-directory clock-report CLOCK_STAGE=placed CLOCK_REPORTS=$(ROUTED_CHECKS)/clock_bad \
+	    CLOCK_LOG=$(ROUTED_CHECKS)/clock_bad/clock_report.log > $(ROUTED_CHECKS)/clock_bad/make.log 2>&1; then \
+	    echo "clock-report-bad: the verdict passed a layout without a clock tree"; exit 1; \
+	fi
+	@grep -q '^CLOCK_REPORT FAIL' $(ROUTED_CHECKS)/clock_bad/clock_report.txt || \
+	    { echo "clock-report-bad: the report ended without a verdict"; tail -n 20 $(ROUTED_CHECKS)/clock_bad/make.log; exit 1; }
+	@grep -E '^(PASS|FAIL|CLOCK_REPORT)' $(ROUTED_CHECKS)/clock_bad/clock_report.txt | sed 's/^/bad: /'
+	@echo "clock-report-bad: the verdict failed as it must"
+
+# Control outputs known after reset, from an unknown start, in the routed netlist
+netlist-four-state:
+	@test -f $(ROUTED_NETLIST) || { echo "netlist-four-state: $(ROUTED_NETLIST) not found"; exit 1; }
+	tools/netlist_sim.sh four-state $(ROUTED_NETLIST) $(ROUTED_CHECKS)/four_state
+
+# The same run with the reset pin of out_valid's register tied high. It passes only when out_valid goes unknown.
+netlist-four-state-bad:
+	@test -f $(ROUTED_NETLIST) || { echo "netlist-four-state-bad: $(ROUTED_NETLIST) not found"; exit 1; }
+	@mkdir -p $(ROUTED_CHECKS)
+	@if tools/netlist_sim.sh four-state $(ROUTED_NETLIST) $(ROUTED_CHECKS)/four_state_bad --fault \
+	    > $(ROUTED_CHECKS)/four_state_bad.log 2>&1; then \
+	    echo "netlist-four-state-bad: the check passed a register out of reset"; exit 1; \
+	fi
+	@grep -q 'out_valid x' $(ROUTED_CHECKS)/four_state_bad.log || \
+	    { echo "netlist-four-state-bad: out_valid was never unknown"; tail -n 20 $(ROUTED_CHECKS)/four_state_bad.log; exit 1; }
+	@grep -E '^(fault|FOUR_STATE|SCAN_OUT|netlist)' $(ROUTED_CHECKS)/four_state_bad.log | sed 's/^/bad: /'
+	@echo "netlist-four-state-bad: the check failed as it must"
+
+# March C- on every macro port, run and read over the TAP, in the routed netlist
+netlist-mbist:
+	@test -f $(ROUTED_NETLIST) || { echo "netlist-mbist: $(ROUTED_NETLIST) not found"; exit 1; }
+	tools/netlist_sim.sh mbist $(ROUTED_NETLIST) $(ROUTED_CHECKS)/mbist
+
+# The same run with one BIST data bit of macro 3 tied low. It passes only when that macro's test fails.
+netlist-mbist-bad:
+	@test -f $(ROUTED_NETLIST) || { echo "netlist-mbist-bad: $(ROUTED_NETLIST) not found"; exit 1; }
+	@mkdir -p $(ROUTED_CHECKS)
+	@if tools/netlist_sim.sh mbist $(ROUTED_NETLIST) $(ROUTED_CHECKS)/mbist_bad --fault \
+	    > $(ROUTED_CHECKS)/mbist_bad.log 2>&1; then \
+	    echo "netlist-mbist-bad: the bench passed a macro with a stuck BIST data bit"; exit 1; \
+	fi
+	@grep -q 'MBIST: macro 3 port A fail bit 1, expected 0' $(ROUTED_CHECKS)/mbist_bad.log || \
+	    { echo "netlist-mbist-bad: macro 3 did not fail"; tail -n 20 $(ROUTED_CHECKS)/mbist_bad.log; exit 1; }
+	@grep -E '^(fault|MBIST macro 3 |BENCH|ports|netlist)' $(ROUTED_CHECKS)/mbist_bad.log | sed 's/^/bad: /'
+	@echo "netlist-mbist-bad: the bench failed as it must"
 
 # ==============================================================================
 # Scan

@@ -99,13 +99,33 @@ proc summary {pins} {
 }
 
 proc row {channel group pins mean target} {
-    lassign [summary $pins] count low average high
+    set figures [summary $pins]
+    lassign $figures count low average high
     if {!$count} {
         puts $channel [format "%-26s %6d %8s %8s %8s %9s %9s  %s" $group 0 - - - - - $target]
-        return
+        return $figures
     }
     puts $channel [format "%-26s %6d %8.3f %8.3f %8.3f %+9.3f %+9.3f  %s" $group $count $low $average $high \
         [expr {$low - $mean}] [expr {$high - $mean}] $target]
+    return $figures
+}
+
+# ---- Verdict lines -------------------------------------------------------------
+set verdicts {}
+
+proc judge {name pass figure target} {
+    lappend ::verdicts [format "%-4s  %-40s %-24s %s" [expr {$pass ? "PASS" : "FAIL"}] $name $figure $target]
+}
+
+# An empty group fails, so that a pattern that matches nothing or a clock that never arrives is not a pass.
+proc judge_spread {name figures mean limit} {
+    lassign $figures count low average high
+    if {!$count} {
+        judge $name 0 "no arrivals" "within $limit of mean"
+        return
+    }
+    set offset [expr {max($mean - $low, $high - $mean)}]
+    judge $name [expr {$offset <= $limit}] [format "%.3f off mean" $offset] "within $limit of mean"
 }
 
 proc heading {channel title {columns 1}} {
@@ -142,15 +162,25 @@ foreach pin [register_clock_pins] {
 lassign [summary $clk_pins] count low clk_mean high
 
 heading $report "clk, func"
-row $report "all registers"     $clk_pins                                          $clk_mean "mean under 2.3"
-row $report "ME port registers" [port_registers {me_*}]                            $clk_mean "max under 1.85, within 0.5 of mean"
-row $report "output port registers" [port_registers {out_*}]                       $clk_mean "within 0.5 of mean"
+set me_target      "max under 1.85, within 0.5 of mean"
+set core_figures   [row $report "all registers"         $clk_pins                 $clk_mean "mean under 2.3"]
+set me_figures     [row $report "ME port registers"     [port_registers {me_*}]   $clk_mean $me_target]
+set output_figures [row $report "output port registers" [port_registers {out_*}]  $clk_mean "within 0.5 of mean"]
+
+lassign $core_figures count low mean high
+judge "clk core tree mean" [expr {$count && $mean < 2.3}] [format "%.3f ns" $mean] "under 2.3 ns"
+lassign $me_figures count low mean high
+judge "clk ME port registers max" [expr {$count && $high < 1.85}] [format "%.3f ns" $high] "under 1.85 ns"
+judge_spread "clk ME port registers" $me_figures $clk_mean 0.5
+judge_spread "clk output port registers" $output_figures $clk_mean 0.5
 
 # ---- SRAM clock pins ---------------------------------------------------------
 # Each macro's clock pins against the registers that capture its read data or drive its inputs.
 heading $report "SRAM clock pins, func" 0
-puts $report [format "%-44s %8s %8s %8s  %s" pin pin_ns regs_ns lead_ns target]
+puts $report [format "%-44s %8s %8s %8s  %-17s %s" pin pin_ns regs_ns lead_ns target status]
 set leads {}
+set sram_pins 0
+set sram_misses {}
 foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_*"] {
     set neighbours {}
     foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
@@ -173,16 +203,29 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_*"] {
     lassign [summary $neighbour_pins] count low around high
     foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
         if {![string match *CLK [get_name $pin]]} continue
+        incr sram_pins
         set value [latency $pin]
-        if {$value eq ""} continue
+        if {$value eq "" || !$count} {
+            lappend sram_misses [get_full_name $pin]
+            puts $report [format "%-44s %8s %8s %8s  %-17s %s" [get_full_name $pin] - - - "0.3 to 0.5 ahead" FAIL]
+            continue
+        }
         set lead [expr {$around - $value}]
         lappend leads $lead
-        puts $report [format "%-44s %8.3f %8.3f %8.3f  %s" [get_full_name $pin] $value $around $lead "0.3 to 0.5 ahead"]
+        set status [expr {$lead >= 0.3 && $lead <= 0.5 ? "PASS" : "FAIL"}]
+        if {$status eq "FAIL"} { lappend sram_misses [get_full_name $pin] }
+        puts $report [format "%-44s %8.3f %8.3f %8.3f  %-17s %s" [get_full_name $pin] $value $around $lead \
+            "0.3 to 0.5 ahead" $status]
     }
 }
 if {[llength $leads]} {
-    puts $report [format "lead over all SRAM clock pins: %.3f to %.3f ns" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    set lead_range [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    puts $report "lead over all SRAM clock pins: $lead_range"
+} else {
+    set lead_range "no arrivals"
 }
+judge "SRAM clock pin lead, [expr {$sram_pins - [llength $sram_misses]}] of $sram_pins pins" \
+    [expr {$sram_pins > 0 && ![llength $sram_misses]}] $lead_range "0.3 to 0.5 ns"
 
 # ---- APB and TAP in functional mode ----------------------------------------
 foreach {clock patterns} {pclk {apb_*} tck {jtag_*}} {
@@ -193,27 +236,51 @@ foreach {clock patterns} {pclk {apb_*} tck {jtag_*}} {
     lassign [summary $pins] count low mean high
     heading $report "$clock, func"
     row $report "all registers"  $pins                       $mean "-"
-    row $report "port registers" [port_registers $patterns]  $mean "within 0.5 of mean"
+    set figures [row $report "port registers" [port_registers $patterns]  $mean "within 0.5 of mean"]
+    judge_spread "$clock port registers" $figures $mean 0.5
 }
 
 # ==============================================================================
-# Scan shift
+# Scan modes
 # ==============================================================================
 
-load_mode scan_shift
+foreach mode {scan_shift scan_capture} {
+    load_mode $mode
 
-set tck_pins {}
-set tap_pins {}
-foreach pin [register_clock_pins] {
-    if {[clock_names $pin] ne "tck"} continue
-    lappend tck_pins $pin
-    if {[string match u_jtag_tap.* [get_full_name [get_property $pin instance]]]} { lappend tap_pins $pin }
+    set tck_pins {}
+    set tap_pins {}
+    foreach pin [register_clock_pins] {
+        if {[clock_names $pin] ne "tck"} continue
+        lappend tck_pins $pin
+        if {[string match u_jtag_tap.* [get_full_name [get_property $pin instance]]]} { lappend tap_pins $pin }
+    }
+    lassign [summary $tck_pins] count low tck_mean high
+
+    heading $report "tck, $mode"
+    row $report "all registers"  $tck_pins $tck_mean "-"
+    set scan_pins    [port_registers {scan_* jtag_*}]
+    set tap_figures  [row $report "TAP registers"       $tap_pins   $tck_mean "within 1.5 of mean"]
+    set scan_figures [row $report "scan port registers" $scan_pins  $tck_mean "within 1.5 of mean"]
+    judge_spread "tck TAP registers, $mode" $tap_figures $tck_mean 1.5
+    judge_spread "tck scan port registers, $mode" $scan_figures $tck_mean 1.5
 }
-lassign [summary $tck_pins] count low tck_mean high
 
-heading $report "tck, scan_shift"
-row $report "all registers"  $tck_pins $tck_mean "-"
-row $report "TAP registers"  $tap_pins $tck_mean "within 1.5 of mean"
-row $report "scan port registers" [port_registers {scan_* jtag_*}] $tck_mean "within 1.5 of mean"
+# ==============================================================================
+# Verdict
+# ==============================================================================
+
+heading $report "Verdict" 0
+set failures 0
+foreach line $verdicts {
+    puts $report $line
+    puts $line
+    if {[string match FAIL* $line]} { incr failures }
+}
+set checks [llength $verdicts]
+set summary_line [expr {$failures ? "CLOCK_REPORT FAIL $failures of $checks" : "CLOCK_REPORT PASS $checks checks"}]
+puts $report $summary_line
+puts $summary_line
 
 close $report
+
+if {$failures} { exit 1 }
