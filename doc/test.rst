@@ -68,27 +68,30 @@ element with its chain, position from scan_in, kind, clock domain, edge,
 instance name and placed centre. That file is the chain order of the
 hand-off.
 
-The chains of the placed layout are given in the table below. A stage is one
+The chains of the routed layout are given in the table below. The placer
+is not exactly repeatable, so the order and lengths move a little with each
+layout. A stage is one
 rising tck edge, and the longest chain sets the number of shift cycles.
 
-.. table:: Chains of the placed layout
+.. table:: Chains of the routed layout (commit b75b1a1)
 
    =====  ===========  ======  =======  =========  =====================================
    Chain  Flip-flops   Stages  Lockups  Repeaters  Domains from scan_in
    =====  ===========  ======  =======  =========  =====================================
-   0      730          730     0        0          clk
-   1      726          726     0        0          clk
-   2      727          727     1        0          pclk, clk
-   3      725          725     0        0          clk
-   4      732          732     0        0          clk
-   5      732          731     3        0          clk, tck, clk, pclk, tck falling edge
-   6      731          731     0        0          clk
-   7      730          730     0        0          clk
+   0      740          740     0        1          clk
+   1      746          745     1        0          clk, pclk, tck falling edge
+   2      744          744     0        0          clk
+   3      746          746     0        0          clk
+   4      739          739     0        0          clk
+   5      741          741     0        0          clk
+   6      741          741     0        0          clk
+   7      740          740     2        0          clk, tck, clk
    =====  ===========  ======  =======  =========  =====================================
 
-The 5,833 flip-flops give chains of 725 to 732 flip-flops, a spread of 0.96%
+The 5,937 flip-flops give chains of 739 to 746 flip-flops, a spread of 0.95%
 against the specification's 2%, and the longest hop between chain neighbours
-is 147 um against 200 um. The chain numbers, lengths and lockup count follow
+stays under the specification's 200 um (147 um in the placed layout of the
+first stitch). The chain numbers, lengths and lockup count follow
 the placement, which differs from run to run, so the chain file of the
 hand-off run is the one that counts.
 
@@ -144,7 +147,7 @@ A scan test runs in the steps below.
    synchroniser and the MBIST restart, so the resets stay inactive as long as
    the ports are held high.
 3. Set scan_en to 1 and apply L tck cycles, where L is the stage count of the
-   longest chain (732 in the placed layout above). The tester drives scan_in[k]
+   longest chain (746 in the routed layout above). The tester drives scan_in[k]
    after each rising edge and samples scan_out[k] before the next rising
    edge. A chain of n stages keeps the last n bits driven on its scan_in, so
    the load of a shorter chain is padded at the start with L - n bits, and
@@ -213,17 +216,16 @@ the high phase, where it must still hold the bit from before the rising
 edge. It prints a PASS or FAIL line for each chain. The same run with two
 elements of one chain exchanged in its tables fails on that chain.
 
-The results on the placed layout are given below. The routed netlist has not
-been simulated yet.
+The results on the routed layout of commit b75b1a1 are given below.
 
-.. table:: Results on the placed layout
+.. table:: Results on the routed layout
 
    ===========================================  ======================================
    Check                                        Result
    ===========================================  ======================================
-   chain check, placed DEF                      7 passed, 0 failed
+   chain check, routed DEF                      7 passed, 0 failed
    chain check, bad case                        0 passed, 7 failed, as required
-   scan shift, placed netlist                   8 passed, 0 failed
+   scan shift, routed netlist                   8 passed, 0 failed
    scan shift, chain 3 positions 100 and 300    7 passed, 1 failed, as required
    exchanged
    ===========================================  ======================================
