@@ -168,17 +168,23 @@ fill: $(FLOW_DIR)/filled.odb
 
 $(FLOW_DIR)/filled.odb: $(FLOW_DIR)/route.odb FORCE
 	$(call stage,fill,$<.sha256 flow/fill.tcl $(ROUTE_FILES),\
-	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/fill.tcl)
+	    FLOW_DEF=$(FLOW_DIR)/filled.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/fill.tcl)
 
 # ---- ECO ----------------------------------------------------------------------
-# The flow constraints leave the resets without hold checks, so each mode's hold and removal misses are listed on
-# the filled layout, and each gets a delay cell.
+# The flow constraints leave the resets without hold checks, and repair sees only estimated wires. The filled
+# layout is extracted as sign-off extracts it, each mode's hold, removal, slew and capacitance misses are listed,
+# and each gets a delay cell or a buffer.
 eco: $(FLOW_DIR)/eco.odb
 
+ECO_SPEF     := $(FLOW_DIR)/filled
+
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/filled.odb FORCE
-	$(call stage,eco,$<.sha256 flow/hold_endpoints.tcl flow/eco.tcl $(ROUTE_FILES),\
-	    rm -f $(REPORTS)/hold_*.tsv; \
-	    for mode in $(MODES); do FLOW_MODE=$$mode $(call STAGE_ENV,$<) $(PNR_RUN) flow/hold_endpoints.tcl || exit 1; done; \
+	$(call stage,eco,$<.sha256 flow/extract.tcl flow/hold_endpoints.tcl flow/eco.tcl $(ROUTE_FILES),\
+	    rm -f $(REPORTS)/hold_*.tsv $(REPORTS)/limits_*.tsv; \
+	    FLOW_DEF=$(FLOW_DIR)/filled.def FLOW_SPEF=$(ECO_SPEF) $(OPENROAD) flow/extract.tcl || exit 1; \
+	    for mode in $(MODES); do \
+	        FLOW_MODE=$$mode FLOW_SPEF=$(ECO_SPEF) $(call STAGE_ENV,$<) $(PNR_RUN) flow/hold_endpoints.tcl || exit 1; \
+	    done; \
 	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/eco.tcl)
 	@cat $(REPORTS)/eco.txt
 

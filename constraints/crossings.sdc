@@ -25,10 +25,8 @@ set_max_delay 8.417 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks
 # Asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# ---- Scan chain ends ----------------------------------------------------------
-# scan_in and scan_out carry data only in the scan modes, where tck clocks every chain. Outside them the first and
-# last flops of a chain still run on clk or pclk, and the scan input checks stay live, so each chain end gets one
-# tck period in place of the crossing bound.
+# ---- Scan chain starts --------------------------------------------------------
+# scan_in carries data only in the scan modes, where tck clocks every chain. Outside them the first flop of a chain
+# still runs on clk or pclk and its scan input check stays live, so scan_in gets one tck period in place of the
+# crossing bound. scan_out needs no bound here, because its test_mode gate holds it low in these modes.
 set_max_delay 50.000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk pclk}]
-# The chain ends on the output side, for the same reason.
-set_max_delay 50.000 -ignore_clock_latency -from [get_clocks {clk pclk}] -to [get_ports scan_out*]

@@ -21,6 +21,12 @@ set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks {clk pclk}]
 
 source constraints/crossings.sdc
 
+# ---- Scan chain ends ----------------------------------------------------------
+# With test_mode free the last flops of the chains reach scan_out through the test_mode gates. The port carries data
+# only in the scan modes, where tck clocks every chain, so those paths get one tck period in place of the crossing
+# bound.
+set_max_delay 50.000 -ignore_clock_latency -from [get_clocks {clk pclk}] -to [get_ports scan_out*]
+
 # ---- pclk and tck ------------------------------------------------------------
 # With test_mode free the APB registers see both clocks, so their own paths cross between them. The bound keeps
 # them at the APB period.

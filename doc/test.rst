@@ -45,7 +45,7 @@ in the table below.
    scan_en          in     1 to shift, 0 for the capture cycle
    tck              in     the shift and capture clock, 50 ns period
    scan_in[7:0]     in     chain k takes its data from scan_in[k]
-   scan_out[7:0]    out    chain k ends on scan_out[k]
+   scan_out[7:0]    out    chain k ends on scan_out[k], 0 outside test_mode
    rst_n            in     1 (inactive) while shifting and capturing
    presetn          in     1 (inactive) while shifting and capturing
    jtag_trst_n      in     1 (inactive) while shifting and capturing
@@ -55,6 +55,13 @@ in the table below.
 scan_in and scan_en are timed as tck inputs that arrive up to 20 ns after the
 rising edge. scan_out[k] is valid 30 ns after each rising edge and holds until
 the next one.
+
+Each scan_out[k] is driven through an sg13g2_and2_1 and an sg13g2_buf_2
+placed beside its port, with the chain end and test_mode on the inputs of the
+gate. Most chains end on registers without reset, so the gate holds scan_out
+at 0 in the functional, MBIST and JTAG modes, where it would otherwise be
+unknown after reset and follow functional data. In the scan modes scan_out[k]
+is the chain end.
 
 3. Chains
 =========
@@ -184,7 +191,8 @@ chain, so in shift mode jtag_tdo follows that chain's scan_out.
 Two checks hold the layout to this description. The chain check reads the
 chain file and the layout's DEF, traces the stitched nets and the clock pins
 again, and tests the rules below. It fails on the small bad case kept beside
-the small good one in the project's scan test cases.
+the small good one in the project's scan test cases, and on a copy of the good
+case whose chains reach scan_out without the gate.
 
 .. table:: Chain check
 
@@ -195,7 +203,9 @@ the small good one in the project's scan test cases.
    balance         (longest - shortest) / longest at most 2%
    coverage        every scan flip-flop in exactly one chain, no plain flip-flop
    connections     scan_in[k], each element and scan_out[k] joined in order,
-                   through buffers only
+                   through buffers only, and the chain end reaching
+                   scan_out[k] through an AND gate whose other input is
+                   test_mode
    stitch_length   every hop between chain elements under 200 um, from cell
                    centre to cell centre
    lockups         a latch at every change of rising-edge domain and nowhere
@@ -216,7 +226,7 @@ the high phase, where it must still hold the bit from before the rising
 edge. It prints a PASS or FAIL line for each chain. The same run with two
 elements of one chain exchanged in its tables fails on that chain.
 
-The results on the routed layout of commit b75b1a1 are given below.
+The results on the routed layout with the scan_out gates are given below.
 
 .. table:: Results on the routed layout
 
@@ -225,6 +235,7 @@ The results on the routed layout of commit b75b1a1 are given below.
    ===========================================  ======================================
    chain check, routed DEF                      7 passed, 0 failed
    chain check, bad case                        0 passed, 7 failed, as required
+   chain check, case without the output gates   connections failed, as required
    scan shift, routed netlist                   8 passed, 0 failed
    scan shift, chain 3 positions 100 and 300    7 passed, 1 failed, as required
    exchanged

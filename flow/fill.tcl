@@ -10,4 +10,4 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose -report_file_name $::env(FLOW_REPORTS)/fill_placement_faults.txt
 
-write_stage
+write_stage $::env(FLOW_DEF)

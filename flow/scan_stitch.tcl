@@ -218,7 +218,14 @@ proc place_at {inst x y} {
 set latch_master  [$db findMaster sg13g2_dllrq_1]
 set tie_master    [$db findMaster sg13g2_tiehi]
 set buffer_master [$db findMaster sg13g2_buf_2]
+set gate_master   [$db findMaster sg13g2_and2_1]
 set added         {}
+
+set test_mode [[$block findBTerm test_mode] getNet]
+if {$test_mode eq "NULL"} {
+    error "scan_stitch: test_mode has no net"
+}
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 
 dict for {chain members} $order {
     set in_port  [$block findBTerm "scan_in\[$chain\]"]
@@ -279,17 +286,39 @@ dict for {chain members} $order {
 
     # ---- Scan output ----------------------------------------------------------
     # The RTL ties the port low. That driver is removed once it drives nothing.
+    # The chain end reaches the port through an AND with test_mode, because most
+    # chains end on registers without reset, and the port must stay low outside
+    # the scan modes.
     set old [$out_port getNet]
     $out_port disconnect
     if {$old ne "NULL"} { prune $old }
+
+    set name "scan_out_gate_$chain"
+    set gate [odb::dbInst_create $block $gate_master $name]
+    set box  [$out_port getBBox]
+    place_at $gate [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {$core_top - 10.0}]
+    [$gate findITerm A] connect $feed
+    [$gate findITerm B] connect $test_mode
+    set feed [new_net "${name}_x"]
+    [$gate findITerm X] connect $feed
+
+    # The port buffers skip a driver that may not be touched, so the gate gets
+    # its own.
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    place_at $buffer [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {$core_top - 5.0}]
+    [$buffer findITerm A] connect $feed
+    set feed [new_net "scan_out_buffer_${chain}_x"]
+    [$buffer findITerm X] connect $feed
     $out_port connect $feed
+    lappend added $gate $buffer
 }
 
 if {[dict size $scan_cells] > 0} {
     error "scan_stitch: [dict size $scan_cells] scan flip-flops left out, first [lindex [dict keys $scan_cells] 0]"
 }
 
-# The repairs would otherwise take the lockups and repeaters for idle logic.
+# The repairs would otherwise take the lockups, repeaters and output cells for
+# idle logic.
 foreach inst $added {
     $inst setDoNotTouch 1
 }

@@ -249,6 +249,7 @@ proc next_link {net chain} {
                 if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} { return [list flop $inst] }
                 if {[string match sg13g2_dll* $master] && $pin eq "D"} { return [list lockup $inst] }
                 if {[string match sg13g2_buf* $master] && $pin eq "A"} { lappend buffered [[$inst findITerm X] getNet] }
+                if {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} { lappend buffered [[$inst findITerm X] getNet] }
             }
         }
         set nets $buffered

@@ -200,6 +200,36 @@ def reached(layout, net, stops):
     return found
 
 
+def output_gate(layout, net, stops, port):
+    """The AND gate between a chain end and its scan_out port, with no inversion on either side."""
+    for (cell, pin), parity in reached(layout, net, stops):
+        if parity or pin not in ("A", "B") or not layout.masters.get(cell, "").startswith("sg13g2_and2_"):
+            continue
+        output = layout.pin_net.get((cell, "X"))
+        if output and dict(reached(layout, output, stops)).get(("PIN", port)) == 0:
+            return cell
+    return None
+
+
+def from_port(layout, gate, port):
+    """True when some input of the gate is driven from the port through buffers alone."""
+    for pin in ("A", "B"):
+        net = layout.pin_net.get((gate, pin))
+        for _ in range(64):
+            driver = layout.driver(net) if net else None
+            if driver is None:
+                break
+            cell, output = driver
+            if cell == "PIN":
+                if output == port:
+                    return True
+                break
+            if not layout.masters.get(cell, "").startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+                break
+            net = layout.pin_net.get((cell, "A"))
+    return False
+
+
 # ==============================================================================
 # Checks
 # ==============================================================================
@@ -277,9 +307,12 @@ def main():
                 broken.append("%s does not reach %s/%s" % (source, member["instance"], pin))
             net = layout.pin_net.get((member["instance"], output))
             source = member["instance"]
-        hits = dict(reached(layout, net, elements)) if net else {}
-        if hits.get(("PIN", "scan_out[%d]" % chain)) != 0:
-            broken.append("%s does not reach scan_out[%d]" % (source, chain))
+        port = "scan_out[%d]" % chain
+        gate = output_gate(layout, net, elements, port) if net else None
+        if gate is None:
+            broken.append("%s does not reach %s through an AND gate" % (source, port))
+        elif not from_port(layout, gate, "test_mode"):
+            broken.append("%s before %s is not enabled by test_mode" % (gate, port))
     report("connections", not broken, "%d broken links" % len(broken))
     for line in broken[:10]:
         print("     %s" % line)

@@ -106,10 +106,3 @@ scheme = "other"
 from   = ["u_mbist.fail_q", "u_mbist.fail_addr_q", "u_mbist.macro_q"]
 to     = ["u_jtag_tap.dr_shift_q"]
 reason = "MBIST result, held while done is set; MBIST_STATUS is valid only with its synchronised done bit, which software polls first"
-
-[[crossing]]
-scheme = "static"
-from   = ["*"]
-to     = ["scan_out"]
-modes  = ["func", "mbist", "jtag"]
-reason = "whichever flop the placement puts last in a scan chain drives scan_out, which is sampled only in the scan modes, where tck clocks every chain"

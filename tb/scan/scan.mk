@@ -17,7 +17,8 @@ SCAN_EXCHANGE := 3:100:300
 scan-check: $(FLOW_DIR)/$(SCAN_STAGE).odb
 	python3 scripts/check_scan.py --def $(FLOW_DIR)/$(SCAN_STAGE).def --chains $(SCAN_CHAINS)
 
-# The small case passes as stitched and must fail with its bad chain file.
+# The small case passes as stitched. It must fail with its bad chain file, and again where its
+# chains reach scan_out with no test_mode gate.
 scan-check-bad:
 	@mkdir -p $(LOGS)
 	python3 scripts/check_scan.py --def $(SCAN_CASES)/scan_small.def --chains $(SCAN_CASES)/scan_small_chains.tsv
@@ -26,6 +27,13 @@ scan-check-bad:
 	    echo "scan-check-bad: the check passed a bad chain file"; exit 1; \
 	fi
 	@grep -E '^(PASS|FAIL)' $(LOGS)/scan_check_bad.log | sed 's/^/bad: /'
+	@if python3 scripts/check_scan.py --def $(SCAN_CASES)/scan_ungated.def --chains $(SCAN_CASES)/scan_small_chains.tsv \
+	    > $(LOGS)/scan_check_ungated.log 2>&1; then \
+	    echo "scan-check-bad: the check passed scan outputs without a gate"; exit 1; \
+	fi
+	@grep -q 'through an AND gate' $(LOGS)/scan_check_ungated.log || \
+	    { echo "scan-check-bad: the ungated case failed for another reason"; cat $(LOGS)/scan_check_ungated.log; exit 1; }
+	@grep -E '^FAIL' $(LOGS)/scan_check_ungated.log | sed 's/^/ungated: /'
 	@echo "scan-check-bad: the check failed as it must"
 
 # ---- Shift simulation ---------------------------------------------------------
