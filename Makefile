@@ -278,11 +278,17 @@ signoff-timing: $(FLOW_DIR)/final.gds
 
 # The floorplan and scan targets, on the placed design and the flow's settings.
 check-floorplan: $(FLOW_DIR)/placed.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/floorplan.def signoff/power.toml --check
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/placed.def $(OPENROAD) scripts/check_floorplan.tcl
 
+# The sign-off power sources follow the die of the floorplan (generated file, committed).
+.PHONY: power-sources
+power-sources: $(FLOW_DIR)/floorplan.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/floorplan.def signoff/power.toml
+
 # The same check on a layout that breaks every rule, at both stages; it passes only when the check fails.
-check-floorplan-bad:
+check-floorplan-bad: $(FLOW_DIR)/placed.odb
 	@mkdir -p $(LOGS)
 	@for stage in floorplan placed; do \
 	    if CHECK_STAGE=$$stage CHECK_DEF=tests/cases/bad_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl \
@@ -292,6 +298,14 @@ check-floorplan-bad:
 	    grep -E '^(FAIL|PASS)' $(LOGS)/check_floorplan_bad_$$stage.log | sed "s/^/bad $$stage: /"; \
 	done; \
 	echo "check-floorplan-bad: the check failed as it must"
+	@if CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/placed.def CHECK_POWER=tests/cases/bad_power.toml $(OPENROAD) \
+	        scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad_power.log 2>&1 || \
+	    ! grep -q '^FAIL power_sources' $(LOGS)/check_floorplan_bad_power.log; then \
+	    echo "check-floorplan-bad: power sources off the straps passed"; exit 1; \
+	fi; \
+	grep -E '^FAIL power_sources' $(LOGS)/check_floorplan_bad_power.log | sed 's/^/bad power: /'
+	@if python3 scripts/power_sources.py tests/cases/bad_floorplan.def signoff/power.toml --check; then \
+	    echo "check-floorplan-bad: power sources of another die passed"; exit 1; fi
 
 ci-flow: place check-floorplan check-floorplan-bad scan-check scan-check-bad
 

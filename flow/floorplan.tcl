@@ -26,7 +26,7 @@ set aspect           1.5
 set site_width       0.48
 set row_height       3.78
 set margin_x         10.08
-set margin_y         11.34
+set margin_y_min     3.78
 set macro_keepout    20.0
 set macro_spacing    40.0
 set north_strip      180.0
@@ -79,12 +79,20 @@ set core_height    [tcl::mathfunc::max $height_by_area $height_by_wb $height_by_
 set core_height    [snap_up $core_height $row_height]
 set core_width     [snap_up [expr {$aspect * $core_height}] $site_width]
 
+# The die is a 3:2 rectangle around the core: its height follows from its width, and the core stands in it on
+# the rows' own grid (whole rows from the die's origin), with what is left split as evenly as that grid allows.
+set die_x1  [expr {$core_width + 2 * $margin_x}]
+set die_y1  [expr {round(100 * $die_x1 / $aspect) / 100.0}]
+if {$die_y1 < $core_height + 2 * $margin_y_min} {
+    error "a 3:2 die of [format %.2f $die_x1] um leaves less than $margin_y_min um above and below the core"
+}
 set core_x0 $margin_x
-set core_y0 $margin_y
+set core_y0 [expr {round(($die_y1 - $core_height) / 2 / $row_height) * $row_height}]
+if {$core_y0 < $margin_y_min || $die_y1 - $core_y0 - $core_height < $margin_y_min} {
+    error "a 3:2 die of [format %.2f $die_x1] um leaves less than $margin_y_min um above or below the core"
+}
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {$core_x1 + $margin_x}]
-set die_y1  [expr {$core_y1 + $margin_y}]
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_x1 $die_y1] \
@@ -251,6 +259,8 @@ puts $record [format "height_by_pf_um      %.2f" $height_by_pf]
 puts $record [format "width_by_plan_um     %.2f" $width_by_plan]
 puts $record [format "core_um              %.2f x %.2f" $core_width $core_height]
 puts $record [format "die_um               %.2f x %.2f" $die_x1 $die_y1]
+puts $record [format "die_aspect           %.5f" [expr {$die_x1 / $die_y1}]]
+puts $record [format "core_origin_um       %.2f %.2f" $core_x0 $core_y0]
 puts $record [format "utilisation_pct      %.2f" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $record [format "pf_gap_um            %.2f" $pf_gap]
 puts $record [format "wb_gap_um            %.2f" $wb_gap]

@@ -28,6 +28,9 @@ set top_signal_layer    Metal5
 set top_supply_layer    TopMetal1
 set chain_count         8
 set chain_balance       0.02
+set aspect_target       1.5
+set aspect_tolerance    0.001
+set power_file          [expr {[info exists ::env(CHECK_POWER)] ? $::env(CHECK_POWER) : "signoff/power.toml"}]
 set edges {
     west  {clk rst_n me_*}
     east  {out_*}
@@ -229,11 +232,73 @@ report [expr {![llength $layer_bad]}] routing_layers \
     [expr {[llength $layer_bad] ? [join [lrange $layer_bad 0 3] ", "] : "signals to $top_signal_layer, supplies to $top_supply_layer"}]
 
 # ==============================================================================
+# Outline and power sources
+# ==============================================================================
+
+# The die is a 3:2 rectangle (requirements, outline), to 0.1%.
+set die_ratio [expr {[$die dx] / double([$die dy])}]
+report [expr {abs($die_ratio / $aspect_target - 1.0) <= $aspect_tolerance}] die_aspect \
+    [format "%s x %s um, %.5f : 1 against %.1f : 1 +- %.1f%%" [um [$die dx]] [um [$die dy]] $die_ratio $aspect_target \
+        [expr {100 * $aspect_tolerance}]]
+
+# Every sign-off power source lies on a TopMetal1 strap of its own net. The grid is built after the floorplan, so
+# the check runs on the placed layout.
+proc strap_boxes {net_name layer_name} {
+    set boxes {}
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL"} { return {} }
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+if {$stage eq "placed"} {
+    set bad {}
+    set count 0
+    if {[catch {open $power_file} channel]} {
+        lappend bad "$power_file can't be read"
+    } else {
+        set lines [split [read $channel] "\n"]
+        close $channel
+        foreach line $lines {
+            if {![regexp {^\s*sources\.(\w+)\s*=\s*\[(.*)\]\s*$} $line -> net_name points]} {
+                if {[regexp {sources} $line] && ![regexp {^\s*#} $line]} { lappend bad "unread line: $line" }
+                continue
+            }
+            set found [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $points]
+            if {![llength $found]} { lappend bad "no points for $net_name" }
+            foreach {match layer_name x y} $found {
+                incr count
+                set px [expr {round($x * $dbu)}]
+                set py [expr {round($y * $dbu)}]
+                set on 0
+                foreach box [strap_boxes $net_name $layer_name] {
+                    lassign $box x0 y0 x1 y1
+                    if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} { set on 1; break }
+                }
+                if {$layer_name ne $top_supply_layer} { lappend bad "$net_name ($x, $y) on $layer_name, not $top_supply_layer" }
+                if {!$on} { lappend bad "$net_name ($x, $y) is on no $layer_name strap of $net_name" }
+            }
+        }
+    }
+    if {!$count && ![llength $bad]} { lappend bad "no sources in $power_file" }
+    report [expr {![llength $bad]}] power_sources \
+        [expr {[llength $bad] ? "[llength $bad] off, such as [lindex $bad 0]" : "$count sources in $power_file, each on a $top_supply_layer strap of its net"}]
+} else {
+    puts "NOTE power_sources          the grid is built after the floorplan"
+}
+
+# ==============================================================================
 # Scan chains
 # ==============================================================================
 
-# Chains run from scan_in[i] to scan_out[i] through the scan input of each flop and through lockup latches. Repair
-# buffers may stand on any link, and functional loads share the flops' outputs.
+# Chains run from scan_in[i] to scan_out[i] through the scan input of each flop and through lockup latches, and end
+# on the test_mode gate before scan_out. Repair buffers may stand on any link, and functional loads share the flops'
+# outputs.
 proc next_link {net chain} {
     set nets [list $net]
     for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {

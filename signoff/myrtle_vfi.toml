@@ -2,7 +2,7 @@
 # myrtle_vfi.toml : sign-off configuration of the block
 # ==============================================================================
 
-include = "signoff/myrtle_vfi.limits.toml"
+include = ["signoff/myrtle_vfi.limits.toml", "signoff/power.toml"]
 design  = "design.json"
 patience = 3
 
@@ -12,13 +12,8 @@ def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
 # ---- Power -----------------------------------------------------------------------
-# The chip feeds each rail from its TopMetal2 straps through five taps on TopMetal1, at x = (2i + 1) W / 10 on the
-# horizontal centre line of the 2770.56 x 1855.98 um die, VDD 10 um to the left and VSS 10 um to the right of each
-# point. The figures follow the die of the floorplan stage (reports/floorplan.txt).
-[power]
-mode = "func"
-sources.VDD = [["TopMetal1", 267.056, 927.990], ["TopMetal1", 821.168, 927.990], ["TopMetal1", 1375.280, 927.990], ["TopMetal1", 1929.392, 927.990], ["TopMetal1", 2483.504, 927.990]]
-sources.VSS = [["TopMetal1", 287.056, 927.990], ["TopMetal1", 841.168, 927.990], ["TopMetal1", 1395.280, 927.990], ["TopMetal1", 1949.392, 927.990], ["TopMetal1", 2503.504, 927.990]]
+# The [power] table, with the chip's taps on the TopMetal1 straps, is generated from the die by
+# scripts/power_sources.py (make power-sources) into signoff/power.toml, included above.
 
 # ---- Macro pins ------------------------------------------------------------------
 [[timing.macro_pin]]
