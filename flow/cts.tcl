@@ -73,13 +73,14 @@ if {[llength $port_loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $port_l
 }
 set port_buffer [[lindex $port_loads 0] getInst]
 
-# Every load moves to the port buffer's net, so each must see an even number of inverters in the old chain.
+# Every load moves to the port buffer's net. Only buffers make up the old chain: an inverter is a load of its own,
+# such as the one that turns the macros off while the chains shift, and keeps what it drives.
 set root_net  [[$port_buffer findITerm X] getNet]
 set old_cells {}
 set loads     {}
-set nets      [list [list $root_net 0]]
+set nets      [list $root_net]
 while {[llength $nets]} {
-    lassign [lindex $nets 0] net parity
+    set net  [lindex $nets 0]
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -87,12 +88,8 @@ while {[llength $nets]} {
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_buf_* $master]} {
             lappend old_cells $inst
-            lappend nets [list [[$inst findITerm X] getNet] $parity]
-        } elseif {[string match sg13g2_inv_* $master]} {
-            lappend old_cells $inst
-            lappend nets [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
+            lappend nets [[$inst findITerm X] getNet]
         } else {
-            if {$parity} { error "scan_en reaches [$inst getName] inverted" }
             lappend loads $iterm
         }
     }

@@ -22,11 +22,21 @@ module sram_pf (
 
   logic [63:0] dout;
   logic        capture_clk;
+  logic        macro_men;
+  logic        macro_bist_men;
+
+  // ---------------------------------------------------------------- shift guard
+  // Second review S3: the macro is off while the scan chains shift, whatever
+  // the shifting registers drive onto its pins, so that a scan pattern can
+  // write a word through the functional pins in one load and read it back in a
+  // later one (specification, production test of the macros' functional pins).
+  assign macro_men      = men & ~scan_en;
+  assign macro_bist_men = bist_men & ~scan_en;
 
   // ---------------------------------------------------------------- macro
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (men),
+    .A_MEN       (macro_men),
     .A_WEN       (wen),
     .A_REN       (ren),
     .A_ADDR      (addr),
@@ -36,7 +46,7 @@ module sram_pf (
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men),
+    .A_BIST_MEN  (macro_bist_men),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),

@@ -39,11 +39,25 @@ module sram_wb (
   logic [31:0] dout_b;
   logic        gclk_a;
   logic        gclk_b;
+  logic        macro_men_a;
+  logic        macro_men_b;
+  logic        macro_bist_men_a;
+  logic        macro_bist_men_b;
+
+  // ---------------------------------------------------------------- shift guard
+  // Second review S3: both ports are off while the scan chains shift, whatever
+  // the shifting registers drive onto their pins, so that a scan pattern can
+  // write a word through the functional pins in one load and read it back in a
+  // later one (specification, production test of the macros' functional pins).
+  assign macro_men_a      = men_a & ~scan_en;
+  assign macro_men_b      = men_b & ~scan_en;
+  assign macro_bist_men_a = bist_men_a & ~scan_en;
+  assign macro_bist_men_b = bist_men_b & ~scan_en;
 
   // ---------------------------------------------------------------- macro
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (men_a),
+    .A_MEN       (macro_men_a),
     .A_WEN       (wen_a),
     .A_REN       (ren_a),
     .A_ADDR      (addr_a),
@@ -53,14 +67,14 @@ module sram_wb (
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en_a),
-    .A_BIST_MEN  (bist_men_a),
+    .A_BIST_MEN  (macro_bist_men_a),
     .A_BIST_WEN  (bist_wen_a),
     .A_BIST_REN  (bist_ren_a),
     .A_BIST_ADDR (bist_addr_a),
     .A_BIST_DIN  (bist_din_a),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk),
-    .B_MEN       (men_b),
+    .B_MEN       (macro_men_b),
     .B_WEN       (wen_b),
     .B_REN       (ren_b),
     .B_ADDR      (addr_b),
@@ -70,7 +84,7 @@ module sram_wb (
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_en_b),
-    .B_BIST_MEN  (bist_men_b),
+    .B_BIST_MEN  (macro_bist_men_b),
     .B_BIST_WEN  (bist_wen_b),
     .B_BIST_REN  (bist_ren_b),
     .B_BIST_ADDR (bist_addr_b),
