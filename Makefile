@@ -13,7 +13,7 @@ REPORTS      := $(FLOW_DIR)/reports
 LOGS         := $(FLOW_DIR)/logs
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
 CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
-OPENROAD     := openroad -exit -no_splash -threads $(THREADS)
+OPENROAD     := openroad -exit -no_splash -threads $(FLOW_THREADS)
 
 export THREADS
 
@@ -27,11 +27,11 @@ all: place
 # ==============================================================================
 
 # A stage runs again only when the content of its inputs changes. The recipe hashes the files named in $(2) and
-# the command, less its thread count, and skips the stage while that hash equals the one kept beside its output. Stamps of earlier
+# the command, with its fixed thread count, and skips the stage while that hash equals the one kept beside its output. Stamps of earlier
 # stages count among the inputs, so a change reaches every later stage. Times go to reports/times.txt.
 define stage
 	@mkdir -p $(REPORTS) $(LOGS)
-	@hash=$$( { sha256sum $(2); echo '$(subst -threads $(THREADS),-threads,$(3))'; } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $@ ] && [ "$$(cat $@.sha256 2>/dev/null)" = "$$hash" ]; then \
 	    echo "$(1): inputs unchanged"; \
 	else \

@@ -392,12 +392,12 @@ class Tour:
                         return (before, after, c, d, a, last), min(keep, flip) - gain
         return None
 
-    def descend(self, cities, deadline):
+    def descend(self, cities, budget):
         """Apply improving moves until none is left; returns the change in cost."""
         queue = collections.deque(cities)
         queued = set(cities)
         change = 0.0
-        while queue and time.monotonic() < deadline:
+        while queue and budget.take():
             a = queue.popleft()
             queued.discard(a)
             move = self.two_opt(a) or self.move_segment(a)
@@ -424,15 +424,31 @@ class Tour:
         return delta
 
 
-def improve(order, cost, neighbours, deadline, seed=1):
+class Budget:
+    """A count of search steps. The search stops on a count, never on the clock, so that
+    the chains follow from the placement alone, however busy the machine is."""
+
+    def __init__(self, steps):
+        self.left = steps
+        self.used = 0
+
+    def take(self):
+        if self.left <= 0:
+            return False
+        self.left -= 1
+        self.used += 1
+        return True
+
+
+def improve(order, cost, neighbours, budget, seed=1):
     """Local search, then kicks around the hops over the hard limit until none helps."""
     tour = Tour(order, cost, neighbours)
     if tour.size < 8:
         return tour.order
-    tour.descend(tour.order, deadline)
+    tour.descend(tour.order, budget)
     generator = random.Random(seed)
     failures = collections.Counter()
-    while time.monotonic() < deadline:
+    while budget.take():
         long_edges = []
         for k in range(tour.size):
             a = tour.order[k]
@@ -456,7 +472,7 @@ def improve(order, cost, neighbours, deadline, seed=1):
         ends = [tour.order[p] for p in (first, second, third)]
         ends += [tour.order[(p + 1) % tour.size] for p in (first, second, third)]
         change = tour.kick(first, second, third)
-        change += tour.descend(ends, deadline)
+        change += tour.descend(ends, budget)
         if change >= -1e-6:
             tour.order = saved
             tour.renumber()
@@ -651,7 +667,7 @@ def main():
     parser.add_argument("--balance", type=float, default=0.02)
     parser.add_argument("--soft-hop", type=float, default=120.0)
     parser.add_argument("--hop-limit", type=float, default=200.0)
-    parser.add_argument("--seconds", type=float, default=120.0)
+    parser.add_argument("--steps", type=int, default=1000000)
     args = parser.parse_args()
 
     cells = read_cells(args.cells)
@@ -672,7 +688,8 @@ def main():
         neighbours.append([cost.start] + near)
     neighbours.append([])
     tour = tree_tour(cells, pitch, cost, cost.hard_hop)
-    tour = improve(tour, cost, neighbours, started + args.seconds)
+    budget = Budget(args.steps)
+    tour = improve(tour, cost, neighbours, budget)
 
     # ---- Chains --------------------------------------------------------------
     path = open_tour(tour, cells, cost.start)
@@ -727,8 +744,9 @@ def main():
 
     # ---- Summary -------------------------------------------------------------
     lengths = [len(members) for members in chains]
-    print("scan_order: %d flip-flops in %d chains, lengths %d to %d, %d lockups, %d repeaters, %.1f s"
-          % (len(cells), args.chains, min(lengths), max(lengths), lockups, repeaters, time.monotonic() - started))
+    print("scan_order: %d flip-flops in %d chains, lengths %d to %d, %d lockups, %d repeaters, %d of %d search steps, %.1f s"
+          % (len(cells), args.chains, min(lengths), max(lengths), lockups, repeaters, budget.used, args.steps,
+             time.monotonic() - started))
     print("scan_order: longest stitch %.1f um, %s -> %s" % longest)
     for hop, before, after in over:
         print("scan_order: stitch of %.1f um from %s to %s, over %.0f um" % (hop, before, after, args.hop_limit))
