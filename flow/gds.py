@@ -86,5 +86,9 @@ missing = sorted(ports - labels - supplies)
 if missing:
     sys.exit(f"gds: {len(missing)} ports have no label, first {missing[:5]}")
 
-layout.write(gds_file)
+# No time stamps, so that the same DEF always gives the same file.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: {gds_file}, {len(shells)} cells, {len(ports)} ports labelled")
