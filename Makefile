@@ -171,19 +171,27 @@ $(FLOW_DIR)/filled.odb: $(FLOW_DIR)/route.odb FORCE
 	    FLOW_DEF=$(FLOW_DIR)/filled.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/fill.tcl)
 
 # ---- ECO ----------------------------------------------------------------------
-# The flow constraints leave the resets without hold checks, and repair sees only estimated wires. The filled
-# layout is extracted as sign-off extracts it, each mode's hold, removal, slew and capacitance misses are listed,
-# and each gets a delay cell or a buffer.
+# Repair sees only estimated wires, and the flow constraints leave the resets without hold checks. The filled layout
+# is extracted as sign-off extracts it and its functional setup repaired. That layout is extracted again, each
+# mode's hold, removal, slew and capacitance misses are listed, and each gets a delay cell or a buffer.
 eco: $(FLOW_DIR)/eco.odb
 
-ECO_SPEF     := $(FLOW_DIR)/filled
+$(FLOW_DIR)/eco_setup.odb: $(FLOW_DIR)/filled.odb FORCE
+	$(call stage,eco_setup,$<.sha256 flow/extract.tcl flow/eco_setup.tcl $(ROUTE_FILES),\
+	    FLOW_DEF=$(FLOW_DIR)/filled.def FLOW_SPEF=$(FLOW_DIR)/filled $(OPENROAD) flow/extract.tcl || exit 1; \
+	    FLOW_DEF=$(FLOW_DIR)/eco_setup.def FLOW_SPEF=$(FLOW_DIR)/filled $(call STAGE_ENV,$<) $(PNR_RUN) \
+	        flow/eco_setup.tcl)
+	@cat $(REPORTS)/eco_setup.txt
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/filled.odb FORCE
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_setup.odb FORCE
 	$(call stage,eco,$<.sha256 flow/extract.tcl flow/hold_endpoints.tcl flow/eco.tcl $(ROUTE_FILES),\
-	    rm -f $(REPORTS)/hold_*.tsv $(REPORTS)/limits_*.tsv; \
-	    FLOW_DEF=$(FLOW_DIR)/filled.def FLOW_SPEF=$(ECO_SPEF) $(OPENROAD) flow/extract.tcl || exit 1; \
+	    rm -f $(REPORTS)/hold_*.tsv $(REPORTS)/setup_*.tsv $(REPORTS)/limits_*.tsv; \
+	    FLOW_DEF=$(FLOW_DIR)/eco_setup.def FLOW_SPEF=$(FLOW_DIR)/eco_setup $(OPENROAD) flow/extract.tcl || exit 1; \
 	    for mode in $(MODES); do \
-	        FLOW_MODE=$$mode FLOW_SPEF=$(ECO_SPEF) $(call STAGE_ENV,$<) $(PNR_RUN) flow/hold_endpoints.tcl || exit 1; \
+	        for corner in fast slow; do \
+	            FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_SPEF=$(FLOW_DIR)/eco_setup $(call STAGE_ENV,$<) $(PNR_RUN) \
+	                flow/hold_endpoints.tcl || exit 1; \
+	        done; \
 	    done; \
 	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/eco.tcl)
 	@cat $(REPORTS)/eco.txt

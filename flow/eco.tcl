@@ -13,19 +13,28 @@ set_propagated_clock [all_clocks]
 # ---- Endpoints ----------------------------------------------------------------
 # The flow repairs hold in the flow constraints only, where the resets carry no hold check and test_mode is free,
 # and repairs limits on estimated wires only. hold_endpoints.tcl lists each mode's misses on the sign-off
-# extraction, and every hold endpoint gets one delay cell in front of it.
+# extraction, one corner at a time, and every hold endpoint gets one delay cell in front of it.
+set setup_slacks {}
+foreach file [glob -nocomplain $reports/setup_*.tsv] {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {$line eq ""} continue
+        lassign [split $line \t] mode pin setup
+        if {[dict exists $setup_slacks $pin]} { set setup [expr {min($setup, [dict get $setup_slacks $pin])}] }
+        dict set setup_slacks $pin $setup
+    }
+    close $channel
+}
+
 set endpoints {}
 foreach file [glob -nocomplain $reports/hold_*.tsv] {
     set channel [open $file]
     foreach line [split [read $channel] \n] {
         if {$line eq ""} continue
-        lassign [split $line \t] mode pin slack setup
-        if {[dict exists $endpoints $pin]} {
-            lassign [dict get $endpoints $pin] slack_before setup_before
-            set slack [expr {min($slack, $slack_before)}]
-            set setup [expr {min($setup, $setup_before)}]
-        }
-        dict set endpoints $pin [list $slack $setup]
+        lassign [split $line \t] mode pin slack
+        if {![dict exists $setup_slacks $pin]} { error "$pin has no setup slack in the $mode mode" }
+        if {[dict exists $endpoints $pin]} { set slack [expr {min($slack, [lindex [dict get $endpoints $pin] 0])}] }
+        dict set endpoints $pin [list $slack [dict get $setup_slacks $pin]]
     }
     close $channel
 }
