@@ -34,7 +34,7 @@ sources.
 2. Placement in the chip
 ========================
 
-The die is 2,770.56 x 1,855.98 um. The block expects the motion estimator on
+The die is 2,770.56 x 1,847.04 um (3:2). The block expects the motion estimator on
 its west side, with the ME streams and clk at mid-height of the west edge, the
 pixel interpolator on its east side, and APB, JTAG and the scan ports on the
 north edge. Signals use Metal1 to Metal5, so the chip may route over the block

@@ -618,12 +618,15 @@ below for the synthesis of the full RTL at 18 comparators.
    core at 53%                             4.96 mm2, 1,818 um high at 3:2
    WB column (6 x 219.77 + 3 x 144 + 80)   1,830.62 um
    core (485 rows of 3.78 um)              2,750.40 x 1,833.30 um
-   die                                     2,770.56 x 1,855.98 um
-   utilisation at the floorplan            52.1%
+   die (width / 1.5 high)                  2,770.56 x 1,847.04 um
+   utilisation at the floorplan            52.2%
    ======================================  ======================
 
 The WB column at full core height sets the height, so the core is 0.9%
-larger than 53% alone would give.
+larger than 53% alone would give. The die adds 10.08 um on each side of the
+core and takes its height from its width, so it is exactly 3:2 at
+5,117,335 um2. The core stands on whole rows from the die's origin, 7.56 um
+above the lower edge and 6.18 um below the upper one.
 
 14.2 Macros and channels
 ------------------------
