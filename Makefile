@@ -275,6 +275,8 @@ signoff: $(FLOW_DIR)/final.gds
 	$(FOUR_STATE_RUN) build/four_state || failed=1; \
 	$(MAKE) --no-print-directory netlist-four-state || failed=1; \
 	$(MAKE) --no-print-directory netlist-mbist || failed=1; \
+	$(MAKE) --no-print-directory macro-test || failed=1; \
+	$(MAKE) --no-print-directory macro-test-bad || failed=1; \
 	exit $$failed
 
 signoff-timing: $(FLOW_DIR)/final.gds
@@ -387,6 +389,7 @@ netlist-mbist-bad:
 # ==============================================================================
 
 include tb/scan/scan.mk
+include tb/macro/macro.mk
 
 # ==============================================================================
 # Continuous integration

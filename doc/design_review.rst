@@ -39,7 +39,7 @@ The first review covered the architecture as planned before any RTL.
    F5    high      MBIST on WB1_0 in mid-field: pass 1 writes      A start holds the core and lets the frame end;  run mbist (start and abort in
                    corrupted March data, BIST_EN changed while     MEN is low around each BIST enable change;      mid-traffic by run and by
                    MEN was active, and an abort left March data    every end or abort restarts the core and        jtag_trst_n, then a clean field)
-                   in live rows.                                   clears the window (spec 12.2).
+                   in live rows.                                   clears the window (spec 12.3).
    F6    medium    After rst_n alone in mid-field the streams      Words are dropped up to each stream's next      runs core_reset and errors
                    resumed mid-field 41 rows off; disagreeing      first word; a field starts only with both
                    streams had no outcome.                         first words in and phases equal (spec 3).
@@ -80,10 +80,11 @@ running anything. The results are listed below.
                    leftover candidates merged into the next        sent, so the output always carries W x H
                    field.                                          words; the next field starts in fresh rows
                                                                    (spec 3.4).
-   S3    high      No production test writes and reads the 14      Open: needs multi-capture scan patterns that    not built yet
-                   macros through their functional pins, so a      write and read each macro through its
-                   stuck functional address pin passes MBIST and   functional pins, and controllable bank
-                   scan.                                           sequencing in test mode.
+   S3    high      No production test writes and reads the 14      Every macro enable is held low while scan_en    macro-test on the routed netlist,
+                   macros through their functional pins, so a      is high, so words and DOUT survive a scan       and macro-test-bad (PF3 A_ADDR[4]
+                   stuck functional address pin passes MBIST and   load; scan patterns then write and read every   tied low fails that port)
+                   scan.                                           port through its functional pins (spec 12.2,
+                                                                   test description 9).
    S4    high      With no input after a field, rows 126 to 134    Four blank rows follow every field in R; a      run fields (the last field drains
                    never left: period a needed input row a + 5.    blank row and a row beyond the field edge need  with no further input)
                                                                    no input (spec 8.1, 8.2).

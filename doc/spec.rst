@@ -509,9 +509,29 @@ stage of a synchroniser. Clock gates are sg13g2_slgcp_1 with their test
 enable on scan_en. In test_mode each reset wrapper passes its reset port
 straight through, past the synchroniser and past the MBIST restart, and the
 tester holds the resets inactive while shifting. Leaving test_mode requires
-all three resets asserted.
+all three resets asserted. Each scan_out[k] leaves through an AND gate with
+test_mode, so it is 0 outside test_mode whatever register ends the chain.
 
-12.2 MBIST
+Every macro enable, functional and BIST, is gated low while scan_en is high
+(design review S3). Shifting therefore never reads or writes a macro, and a
+macro keeps its words and its read data from one scan load to the next.
+
+12.2 Macro test
+---------------
+
+The macros are also tested through their functional pins, by scan patterns
+in the scan_capture setup. In each pattern the chains are loaded, one
+capture pulse lets every macro port write a word, read a word or stay idle
+with BIST_EN low, and the unload carries out the capture registers. A word
+read at one capture pulse is taken into its capture register at the next,
+so consecutive patterns form a read pipeline. The register values are found
+by SAT on the routed netlist. Every address bit of every port is driven both
+ways with pairs of addresses that differ in that bit, and every DIN and DOUT
+bit that the function can set is written and read both ways. Pins that the
+function ties, and the DOUT of WB port A, which only MBIST captures, are
+listed with their proofs in the Myrtle-VFI test description, section 9.
+
+12.3 MBIST
 ----------
 
 MBIST runs March C- on one macro port at a time through the macro's BIST

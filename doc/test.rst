@@ -224,7 +224,9 @@ chain's stage count on every cycle, every element with its expected bit at
 the end of each load, and every lockup latch and falling-edge flip-flop in
 the high phase, where it must still hold the bit from before the rising
 edge. It prints a PASS or FAIL line for each chain. The same run with two
-elements of one chain exchanged in its tables fails on that chain.
+elements of one chain exchanged in its tables fails on that chain. Its shift
+cycle is longer than the 50 ns tck period of the scan modes, which has no
+effect at zero delay; shift timing is left to sign-off's scan_shift mode.
 
 The results on the routed layout with the scan_out gates are given below.
 
@@ -240,3 +242,213 @@ The results on the routed layout with the scan_out gates are given below.
    scan shift, chain 3 positions 100 and 300    7 passed, 1 failed, as required
    exchanged
    ===========================================  ======================================
+
+9. Macro test through the functional pins
+=========================================
+
+MBIST reaches each macro through its BIST pins, so a fault on a functional
+pin, or in the logic that drives it, passes MBIST. The macro test writes and
+reads the 14 macros through their functional pins with scan patterns. While
+scan_en is high every macro enable is held low (Myrtle-VFI block
+specification, section 12.1), so a macro keeps its words and its DOUT from
+one pattern to the next.
+
+9.1 Patterns
+------------
+
+A pattern is one scan load, one capture pulse of tck with scan_en low, and
+an unload that overlaps the next load, in the procedure of section 5. At the
+capture pulse each of the 20 macro ports writes one word, reads one word or
+stays idle. Every pin value comes from the loaded registers through the
+functional logic, with BIST_EN low on every port. A read word stands on DOUT
+after the pulse and is taken into the port's capture register (rd_data in
+sram_pf, rd_data_b in sram_wb) at the capture pulse of the next pattern, so
+that pattern's load also sets the enable of the register's clock gate. The
+unload then carries the word out through the chains. Every unload bit other
+than those capture registers is masked, and the registers that do not drive
+a macro pin are loaded with 0.
+
+The ports run in step, all PF banks with one program and all WB banks with
+another. The 20 test addresses of each program are a walking one (0 and
+2^k) and a walking zero (the highest address and that address with bit k
+cleared), so every address bit is driven both ways and each bit k has a pair
+(A, A xor 2^k) written with different words and read back. WB addresses are
+240 x half + x with x at most 255, so their walking zero starts from 495, and
+bit 4, whose partner 511 cannot be reached, takes the pair (463, 479). Each
+program writes two checkerboard words and then words from a 64-bit
+xorshift, seeded differently for each PF bank and for each WB side. PF
+words have bits 63 and 62 at 0 and WB words have bit 0 at 0, because the
+function ties those DIN bits.
+
+The PF program is given below. PF banks are idle from pattern 43 on, with
+their capture registers still enabled.
+
+.. table:: PF program
+
+   ========  ==================================================================
+   Patterns  Operation of each PF bank
+   ========  ==================================================================
+   0..19     write the 20 test addresses
+   20..39    read the 20 test addresses, with the complement of the stored
+             word on DIN
+   40        write address 0 with the complement of its word
+   41        read address 0
+   42..86    idle
+   ========  ==================================================================
+
+The WB program is given below. Side 0 and side 1 are the two banks of each
+pass (u_ram_0 and u_ram_1). Port A pins are shared by the three passes, so
+the banks of one side take the same address and word at once. The output
+stage reads one side at a time, and every pass follows it.
+
+.. table:: WB program
+
+   ========  ==============================================  =========================================
+   Patterns  Port A                                          Port B
+   ========  ==============================================  =========================================
+   0..19     side 1 writes the 20 test addresses             idle
+   20..39    side 0 writes the 20 test addresses             idle
+   40..59    idle                                            side 0 reads the 20 test addresses
+   60..79    idle                                            side 1 reads the 20 test addresses
+   80        side 1 writes address 0 with a new word         idle, address 2 on both sides
+   81        side 0 writes address 1 with a new word         idle, address 2 on both sides
+   82..85    idle                                            side 0 reads 0 and 1, then side 1 reads
+                                                             0 and 1
+   86        idle                                            idle
+   ========  ==============================================  =========================================
+
+The order serves the enables. Side 1 is written before side 0, so a port A
+MEN stuck at 1 on side 1 takes side 0's words, and pattern 80 does the same
+for side 0. The idle read ports of patterns 80 and 81 address a word other
+than the one on DOUT, so a port B MEN stuck at 1 changes the captured DOUT.
+A PF read drives the complement of the stored word on DIN, so a WEN stuck at
+1 turns the read into a write-through. The capture after the PF write of
+pattern 40 expects DOUT unchanged, which a REN stuck at 1 breaks. Patterns
+40, 80 and 81 also write a second word to an address already read, so a
+port that never writes is seen whatever the macro held at power-up.
+
+The test takes 87 patterns on the routed layout. Each load takes as many
+tck cycles as the longest chain (746) and one capture cycle, and a last
+unload follows, so the test takes 87 x 747 + 746 = 65,735 tck cycles, or
+3.29 ms at 50 ns.
+
+9.2 Justification
+-----------------
+
+The register values of each pattern are found by SAT on the routed netlist
+itself. The logic in front of the macro pins is cut out of the netlist at
+the register outputs, which are left free, and its cells take their
+functions from the kit's Liberty. test_mode is 1, scan_en is 0, and the
+resets and other inputs stand at the tester's levels. The problem sets
+BIST_EN to 0 on all 20 ports, the capture clock gate enable to 1 on every
+port that has a functional capture, and MEN, WEN, REN, ADDR and DIN to the
+operation. One problem covers all 20 ports of a pattern. Each model is then
+evaluated again through the Liberty functions and must give the same pin
+values. A pattern without a model, or a problem that runs past 60 s, stops
+the generator and names the port that cannot be set alone.
+
+The load bits follow from the chain file. The stage of each register is
+counted from scan_in as in section 3, and the inversion on every hop is
+traced through the netlist from scan_in to scan_out, so a stitch through an
+inverter is loaded and compared correctly. The generator fails if the
+netlist's scan connections differ from the chain file.
+
+9.3 Coverage
+------------
+
+The fault model is a stuck-at 0 and a stuck-at 1 on every bit of MEN, WEN,
+REN, ADDR, DIN and DOUT of every port, 4,064 faults in all. Each fault is
+simulated over the capture pulses with the kit model's behaviour (write,
+write-through when REN is high with WEN, read, and DOUT held otherwise) on
+the pin values of the SAT models, with the power-up contents and DOUT
+unknown. A fault is detected when a checked bit differs from its expected
+value, or when one unknown power-up bit is seen where both 0 and 1 are
+expected. A fault that is not detected must be shown untestable by a SAT
+proof on the netlist, or the generator fails.
+
+The coverage by port type is given below.
+
+.. table:: Stuck-at faults on the macro pins
+
+   =================  ======  ========  ==========  ==============
+   Ports              Faults  Detected  Untestable  Checked bits
+   =================  ======  ========  ==========  ==============
+   PF port A (8)      280     275       5           4,224
+   WB port A (6)      152     84        68          832 or 1,472
+   WB port B (6)      152     85        67          832 or 1,472
+   all 20 ports       4,064   3,214     850         40,704
+   =================  ======  ========  ==========  ==============
+
+Every word written through a WB port A is read through port B of the same
+macro, so the bits checked for a WB macro serve both its ports. Side 0 has
+more checked bits because its DOUT is known, and compared, while side 1 is
+read.
+
+9.4 Untestable faults
+---------------------
+
+The faults that the function cannot show are listed below, each with the
+SAT proof that shows it. None of them changes the kit model's behaviour in
+functional operation. The DOUT faults also lie on the BIST read path, which
+MBIST tests.
+
+.. table:: Untestable faults
+
+   =====================  =========  ==========================================================
+   Pins                   Stuck at   Reason
+   =====================  =========  ==========================================================
+   PF DIN[63:62]          0          tied to 0, the word holds two 31-bit slots
+   PF DOUT[63:62]         0          the function never stores a 1 in these bits
+   PF MEN                 1          WEN and REN are 0 whenever MEN is 0
+   WB A DIN[0]            0          tied to 0 (bit 0 of the winner word)
+   WB A WEN               1          tied to 1
+   WB A REN               0          tied to 0
+   WB A REN               1          a write-through only changes DOUT, which is not captured
+   WB A DOUT[31:0]        0 and 1    captured only with BIST_EN high
+   WB B DIN[31:0]         0          tied to 0
+   WB B DIN[31:0]         1          port B never writes (WEN tied to 0)
+   WB B WEN               0          tied to 0
+   WB B REN               1          tied to 1
+   WB B DOUT[0]           0          the function never stores a 1 in bit 0
+   =====================  =========  ==========================================================
+
+9.5 Limits
+----------
+
+The fault model acts at the capture pulses only. A MEN stuck at 1 also acts
+while the chains shift, when the macro sees the shifting registers on its
+pins. That is not modelled, so the detection of a WB port A MEN stuck at 1
+rests on the capture pulses alone. The simulation has zero delay, and the
+capture pulse is timed by sign-off in the scan_capture mode. The address
+sets catch a short between two address bits as well as a stuck bit, but no
+bridging fault is counted in the coverage.
+
+9.6 Checks and results
+----------------------
+
+``make macro-test`` generates the patterns from the routed netlist and the
+chain file, and simulates the routed netlist with Liberty cell models and
+the kit's behavioural SRAM models in their functional form. The bench prints
+one line for each macro port and a final verdict, and fails on any
+mismatch, on a port with no checked bit, or on a check that was not reached.
+``make macro-test-bad`` runs the same patterns on a copy of the netlist in
+which A_ADDR[4] of PF3 is tied low. It passes only when that port fails with
+exactly the number of bits that the fault simulation predicts and every
+other port passes.
+
+The results are given below.
+
+.. table:: Results on the routed layout (commit d04b196)
+
+   ============================================  ==================================================
+   Check                                         Result
+   ============================================  ==================================================
+   generation                                    87 patterns, 40,704 checked bits, 3,214 faults
+                                                 detected, 850 shown untestable, none uncovered
+   macro test, routed netlist                    20 of 20 ports pass
+   macro test, PF3 A_ADDR[4] tied low            PF3 port A fails on 63 of 4,224 bits, as the
+                                                 fault simulation predicts, 19 ports pass
+   ============================================  ==================================================
+
+Generation takes about 85 s with four SAT runs in parallel, and each
+simulation about 30 s.
