@@ -137,14 +137,15 @@ timing-modes: $(FLOW_DIR)/placed.odb
 # The stages after placement repair and time both corners, and read the layout tool's own options from the hooks.
 ROUTE_FILES  := $(STAGE_FILES) $(PNR_HOOKS)
 
-.PHONY: cts groute route fill eco final gds views clock-report layout-picture doc-layout signoff signoff-timing
+.PHONY: cts groute route fill eco final gds views area-classes clock-report layout-picture doc-layout signoff \
+        signoff-timing
 
 # ---- Clock tree ---------------------------------------------------------------
 cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb FORCE
 	$(call stage,cts,$<.sha256 flow/cts.tcl $(ROUTE_FILES),\
-	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/cts.tcl)
+	    FLOW_DEF=$(FLOW_DIR)/cts.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/cts.tcl)
 	@cat $(REPORTS)/cts_slack.txt
 
 # ---- Global route -------------------------------------------------------------
@@ -152,7 +153,7 @@ groute: $(FLOW_DIR)/groute.odb
 
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/cts.odb FORCE
 	$(call stage,groute,$<.sha256 flow/global_route.tcl $(ROUTE_FILES),\
-	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/global_route.tcl)
+	    FLOW_DEF=$(FLOW_DIR)/groute.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/global_route.tcl)
 	@cat $(REPORTS)/groute_slack.txt
 
 # ---- Detailed route -----------------------------------------------------------
@@ -227,6 +228,15 @@ views: $(FLOW_DIR)/final.gds
 	done
 	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
+
+# ---- Area by class ------------------------------------------------------------
+# Cell area of the routed layout by class and by the stage that added it, against the synthesized netlist.
+AREA_STAGES   := place=$(FLOW_DIR)/placed.def cts=$(FLOW_DIR)/cts.def groute=$(FLOW_DIR)/groute.def \
+                 route=$(FLOW_DIR)/filled.def
+
+area-classes: $(FLOW_DIR)/final.odb
+	set -o pipefail; python3 scripts/area_classes.py --def $(FLOW_DIR)/final.def --netlist $(NETLIST) --name eco \
+	    $(addprefix --stage ,$(AREA_STAGES)) | tee $(REPORTS)/area_classes.txt
 
 # ---- Clock report -------------------------------------------------------------
 # Insertion delay by register group on the tree as built, or on the routed layout with CLOCK_STAGE=final. The
@@ -437,6 +447,14 @@ netlist-mbist-bad:
 
 include tb/scan/scan.mk
 include tb/macro/macro.mk
+
+# ---- Document tables ----------------------------------------------------------
+# The chain table of the test description, from the chain file and the routed DEF (generated file, committed).
+.PHONY: doc-tables
+
+doc-tables: $(FLOW_DIR)/final.odb
+	python3 scripts/chain_table.py --chains $(SCAN_CHAINS) --def $(FLOW_DIR)/final.def \
+	    --out doc/generated/scan_chains.rst
 
 # ==============================================================================
 # Continuous integration

@@ -75,32 +75,20 @@ element with its chain, position from scan_in, kind, clock domain, edge,
 instance name and placed centre. That file is the chain order of the
 hand-off.
 
-The chains of the routed layout are given in the table below. The placer
-is not exactly repeatable, so the order and lengths move a little with each
-layout. A stage is one
-rising tck edge, and the longest chain sets the number of shift cycles.
+The chains of the routed layout are given below. A stage is one rising tck
+edge, and the longest chain sets the number of shift cycles. The order
+follows from the placement and a fixed count of search steps, so a build of
+one commit always gives the same chains, and any change to the placement
+moves them. The table is generated from the chain file and the routed DEF by
+``make doc-tables``, which fails if an element of the chain file is missing
+from the layout.
 
-.. table:: Chains of the routed layout (commit b75b1a1)
+.. include:: generated/scan_chains.rst
 
-   =====  ===========  ======  =======  =========  =====================================
-   Chain  Flip-flops   Stages  Lockups  Repeaters  Domains from scan_in
-   =====  ===========  ======  =======  =========  =====================================
-   0      740          740     0        1          clk
-   1      746          745     1        0          clk, pclk, tck falling edge
-   2      744          744     0        0          clk
-   3      746          746     0        0          clk
-   4      739          739     0        0          clk
-   5      741          741     0        0          clk
-   6      741          741     0        0          clk
-   7      740          740     2        0          clk, tck, clk
-   =====  ===========  ======  =======  =========  =====================================
-
-The 5,937 flip-flops give chains of 739 to 746 flip-flops, a spread of 0.95%
-against the specification's 2%, and the longest hop between chain neighbours
-stays under the specification's 200 um (147 um in the placed layout of the
-first stitch). The chain numbers, lengths and lockup count follow
-the placement, which differs from run to run, so the chain file of the
-hand-off run is the one that counts.
+The spread is counted as (longest - shortest) / longest against the
+specification's 2%, and the longest hop between chain neighbours stays under
+the specification's 200 um (147 um in the placed layout of the first
+stitch).
 
 A cluster of flip-flops that stands more than 200 um from every other
 flip-flop cannot be stitched within the limit by any order. The stitch step
@@ -154,11 +142,11 @@ A scan test runs in the steps below.
    synchroniser and the MBIST restart, so the resets stay inactive as long as
    the ports are held high.
 3. Set scan_en to 1 and apply L tck cycles, where L is the stage count of the
-   longest chain (746 in the routed layout above). The tester drives scan_in[k]
-   after each rising edge and samples scan_out[k] before the next rising
-   edge. A chain of n stages keeps the last n bits driven on its scan_in, so
-   the load of a shorter chain is padded at the start with L - n bits, and
-   its unload is complete after n cycles.
+   longest chain (section 3). The tester drives scan_in[k] after each rising
+   edge and samples scan_out[k] before the next rising edge. A chain of n
+   stages keeps the last n bits driven on its scan_in, so the load of a
+   shorter chain is padded at the start with L - n bits, and its unload is
+   complete after n cycles.
 4. Set scan_en to 0 and apply one capture cycle on tck.
 5. Unload and load the next pattern as in step 3.
 6. To leave test_mode, assert rst_n, presetn and jtag_trst_n, set test_mode to

@@ -35,22 +35,6 @@ foreach {mux port} {u_clk_mux_core.u_mux clk u_clk_mux_apb.u_mux pclk} {
 # Placement repair left scan_en on a deep irregular chain of buffers and inverter pairs. The chain behind the port
 # buffer is taken out, and a tree is built bottom up: the loads are split by recursive bisection into groups of
 # eight, and each group gets a buffer at its centre, until eight or fewer loads are left on the port buffer.
-proc bisect {items size} {
-    if {[llength $items] <= $size} { return [list $items] }
-    set xs {}
-    set ys {}
-    foreach item $items {
-        lappend xs [lindex $item 0]
-        lappend ys [lindex $item 1]
-    }
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -real -index $axis $items]
-    set groups [expr {([llength $items] + $size - 1) / $size}]
-    set half   [expr {(($groups + 1) / 2) * $size}]
-    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
-}
-
 proc load_items {net} {
     set items {}
     foreach iterm [$net getITerms] {
@@ -73,14 +57,16 @@ if {[llength $port_loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $port_l
 }
 set port_buffer [[lindex $port_loads 0] getInst]
 
-# Every load moves to the port buffer's net. Only buffers make up the old chain: an inverter is a load of its own,
-# such as the one that turns the macros off while the chains shift, and keeps what it drives.
+# Every load moves to the port buffer's net, so the buffers and inverters of the old chain go. A load behind an odd
+# number of inverters wants scan_en inverted, such as the guard that turns the macros off while the chains shift:
+# those loads share one new inverter on the tree.
 set root_net  [[$port_buffer findITerm X] getNet]
 set old_cells {}
 set loads     {}
-set nets      [list $root_net]
+set inverted  {}
+set nets      [list [list $root_net 0]]
 while {[llength $nets]} {
-    set net  [lindex $nets 0]
+    lassign [lindex $nets 0] net parity
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -88,7 +74,12 @@ while {[llength $nets]} {
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_buf_* $master]} {
             lappend old_cells $inst
-            lappend nets [[$inst findITerm X] getNet]
+            lappend nets [list [[$inst findITerm X] getNet] $parity]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            lappend old_cells $inst
+            lappend nets [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
+        } elseif {$parity} {
+            lappend inverted $iterm
         } else {
             lappend loads $iterm
         }
@@ -106,6 +97,27 @@ foreach iterm $loads {
     $iterm connect $root_net
 }
 foreach net $old_nets { odb::dbNet_destroy $net }
+
+if {[llength $inverted]} {
+    set x 0
+    set y 0
+    foreach iterm $inverted {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set inverter_net [odb::dbNet_create $block scan_en_inverted]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] scan_en_inverter]
+    [$inverter findITerm A] connect $root_net
+    [$inverter findITerm Y] connect $inverter_net
+    foreach iterm $inverted {
+        $iterm disconnect
+        $iterm connect $inverter_net
+    }
+    $inverter setLocation [expr {$x / [llength $inverted]}] [expr {$y / [llength $inverted]}]
+    $inverter setPlacementStatus PLACED
+}
+set scan_en_inverted_loads [llength $inverted]
 
 set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set level      0
@@ -199,4 +211,4 @@ puts $record [format "removed_cells        %d" [llength $old_cells]]
 puts $record [format "tree_levels          %d" $scan_en_levels]
 close $record
 
-write_stage
+write_stage $::env(FLOW_DEF)

@@ -56,4 +56,4 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $r
 report_design_area                                                         >  $reports/groute_area.txt
 check_antennas -report_file $reports/groute_antennas.txt
 
-write_stage
+write_stage $::env(FLOW_DEF)

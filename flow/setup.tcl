@@ -65,3 +65,21 @@ proc write_stage {{def ""}} {
     write_db $::env(FLOW_OUTPUT)
     if {$def ne ""} { write_def $def }
 }
+
+# ---- Load groups --------------------------------------------------------------
+# Items {x y name} split by recursive bisection along the longer side into groups of at most size.
+proc bisect {items size} {
+    if {[llength $items] <= $size} { return [list $items] }
+    set xs {}
+    set ys {}
+    foreach item $items {
+        lappend xs [lindex $item 0]
+        lappend ys [lindex $item 1]
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $items]
+    set groups [expr {([llength $items] + $size - 1) / $size}]
+    set half   [expr {(($groups + 1) / 2) * $size}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}

@@ -4,3 +4,9 @@ place-1,b73c496,detailed placement,0.23,0.00,-0.48,,,523828,55,func slow corner 
 route-1,b677c81,sign-off,+0.185,0.000,-0.029,0,0,713433,56,whole sign-off run; hold figure is removal in the scan modes at the fast corner; setup and hold from sign-off extraction
 route-2,b677c81,sign-off timing,+0.185,0.000,+0.035,0,0,713491,56,route-1 with the hold ECO (four delay cells); slack electrical and clocks only
 signoff-1,b75b1a1,sign-off,+0.185,0.000,+0.035,0,0,713491,56,whole sign-off run on route-2: SIGNOFF PASS in every mode and corner
+area-0,899c601,sign-off timing,-0.110,-0.323,+0.031,0,0,708926,55.8,routed baseline for the area classes; slack electrical and clocks only; cell area from scripts/area_classes.py without fill
+area-1,899c601,sign-off timing,-0.255,-0.255,+0.008,0,0,699607,55.6,area-0 with tie cells rebuilt after placement (groups up to 100 um); slack electrical and clocks only
+area-2,899c601,sign-off timing,-0.177,-0.177,+0.008,0,0,699186,55.6,area-1 with a hold margin of 0.05 ns on global routes; not kept
+area-3,899c601,sign-off timing,-0.200,-0.200,+0.009,0,0,695382,55.5,area-1 with a hold margin just under zero on global routes; not kept
+area-4,899c601,sign-off timing,-0.126,-0.521,+0.037,0,0,707168,55.8,area-0 with a hold margin just under zero on global routes; not kept
+area-5,899c601,sign-off timing,-0.064,-0.100,+0.024,0,0,697292,55.6,area-0 with tie cells rebuilt after placement (groups up to 80 um); slack electrical and clocks only
