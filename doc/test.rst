@@ -216,7 +216,9 @@ elements of one chain exchanged in its tables fails on that chain. Its shift
 cycle is longer than the 50 ns tck period of the scan modes, which has no
 effect at zero delay; shift timing is left to sign-off's scan_shift mode.
 
-The results on the routed layout with the scan_out gates are given below.
+The results are given below. The rows of the routed layout come from run
+signoff-2 (commit 72cd7d1), and the bad cases from ``make ci`` on the same
+commit.
 
 .. table:: Results on the routed layout
 
@@ -426,7 +428,7 @@ other port passes.
 
 The results are given below.
 
-.. table:: Results on the routed layout (commit d04b196)
+.. table:: Results on the routed layout (run signoff-2, commit 72cd7d1)
 
    ============================================  ==================================================
    Check                                         Result

@@ -248,3 +248,12 @@ at 0.1 ns, because the SRAM write pins are the ends nearest zero after it
 Not run: the whole sign-off, the scan shift and MBIST simulations of the new
 netlists, and equivalence of the placed netlist with the rebuilt ties. The
 chain check and the floorplan check passed on area-1 and area-5.
+
+6. Outcome
+==========
+
+The tie rebuild of area-5 was kept, with the groups of up to 80 um, and the
+scan_en tree was built again. Together with the setup ECO on the sign-off
+extraction, which area-0 to area-5 did not have, that layout passed the whole
+sign-off run signoff-2 at +0.202 ns of setup and +0.051 ns of hold, with
+703,853 um2 of cell area.

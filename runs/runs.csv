@@ -10,3 +10,5 @@ area-2,899c601,sign-off timing,-0.177,-0.177,+0.008,0,0,699186,55.6,area-1 with 
 area-3,899c601,sign-off timing,-0.200,-0.200,+0.009,0,0,695382,55.5,area-1 with a hold margin just under zero on global routes; not kept
 area-4,899c601,sign-off timing,-0.126,-0.521,+0.037,0,0,707168,55.8,area-0 with a hold margin just under zero on global routes; not kept
 area-5,899c601,sign-off timing,-0.064,-0.100,+0.024,0,0,697292,55.6,area-0 with tie cells rebuilt after placement (groups up to 80 um); slack electrical and clocks only
+signoff-2,72cd7d1,sign-off,+0.202,0.000,+0.051,0,0,703853,55.7,whole sign-off run; checksums equal to clean builds (repeat-1): SIGNOFF PASS in every mode and corner with the goals; scan chain and shift; clock; four-state; MBIST and macro tests of the routed netlist all pass
+repeat-1,72cd7d1,repeat build,,,,,,703853,55.7,two clean builds side by side gave the same synthesis netlist; final DEF; routed netlist and GDS as signoff-2
