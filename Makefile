@@ -449,13 +449,16 @@ include tb/scan/scan.mk
 include tb/macro/macro.mk
 
 # ---- Document tables ----------------------------------------------------------
-# The chain table of the test description, from the chain file and the routed DEF (generated file, committed).
+# The chain table of the test description and the pin table of the integration notes, from the chain file and
+# the routed DEF (generated files, committed).
 # DOC_RUN names the run in the table's caption, such as DOC_RUN="run signoff-2, commit 72cd7d1".
 .PHONY: doc-tables
 
 doc-tables: $(FLOW_DIR)/final.odb
 	python3 scripts/chain_table.py --chains $(SCAN_CHAINS) --def $(FLOW_DIR)/final.def \
 	    --out doc/generated/scan_chains.rst $(if $(DOC_RUN),--run "$(DOC_RUN)")
+	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def --out doc/generated/pins.rst \
+	    $(if $(DOC_RUN),--run "$(DOC_RUN)")
 
 # ==============================================================================
 # Continuous integration
