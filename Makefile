@@ -216,18 +216,92 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 	    $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@)
 
 # ---- Hand-off views -----------------------------------------------------------
-# GDS, netlist and SPEF come from the stages above. A timing model for each corner, the abstract and the functional
-# constraints go to views/.
+# The routed layout is extracted as sign-off extracts it, and each corner's model is written from its own SPEF in a
+# session of its own. The typical corner takes the extraction unscaled. The SPEF writer's date is cleared, so that
+# two runs give the same files.
 VIEWS_DIR    := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEW_FILES   := $(TOP).lef $(TOP).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+
+.PHONY: views-update check-lef check-lef-bad check-timing-model check-timing-model-bad
 
 views: $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR) $(LOGS)
-	@for corner in slow typ fast; do \
-	    FLOW_CORNER=$$corner FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_VIEWS=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl \
+	@set -eo pipefail; start=$$(date +%s); \
+	rm -f $(VIEWS_DIR)/*; \
+	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_SPEF=$(VIEWS_DIR)/$(TOP) $(OPENROAD) flow/extract.tcl \
+	    > $(LOGS)/views_extract.log 2>&1 || { tail -n 20 $(LOGS)/views_extract.log; exit 1; }; \
+	sed -e 's/^\*C_UNIT 1\.12 PF$$/*C_UNIT 1 PF/' $(VIEWS_DIR)/$(TOP)_slow.spef > $(VIEWS_DIR)/$(TOP)_typ.spef; \
+	grep -qx '\*C_UNIT 1 PF' $(VIEWS_DIR)/$(TOP)_typ.spef || { echo "views: no typical SPEF"; exit 1; }; \
+	sed -i -e 's/^\*DATE .*/*DATE ""/' $(VIEWS_DIR)/$(TOP)_*.spef; \
+	for corner in $(VIEW_CORNERS); do \
+	    FLOW_CORNER=$$corner FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef \
+	        FLOW_VIEWS=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl \
 	        > $(LOGS)/views_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	    $(LOG_CHECK) $(LOGS)/views_$$corner.log || exit 1; \
+	done; \
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds; \
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(TOP).v; \
+	( cd $(VIEWS_DIR) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS ); \
+	echo "views $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/times.txt
+	@cat $(VIEWS_DIR)/SHA256SUMS
+
+# The committed copies in views/ are renewed from the last build.
+views-update:
+	@for file in $(VIEW_FILES); do \
+	    [ -f $(VIEWS_DIR)/$$file ] || { echo "views-update: $(VIEWS_DIR)/$$file is missing, run make views"; exit 1; }; \
 	done
-	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
+
+# ---- Abstract check -----------------------------------------------------------
+# Pin edges and layers, supply pins and obstruction layers of the abstract. The bad case breaks each rule once.
+LEF_RULES    := --edge west 'me_*' clk rst_n --edge east 'out_*' \
+                --edge north 'apb_*' pclk presetn 'jtag_*' tck 'scan_*' test_mode \
+                --signal-layers Metal2 Metal3 Metal4 Metal5 --supply-layers TopMetal1 \
+                --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --free-layers TopMetal2
+
+check-lef:
+	set -o pipefail; python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(LEF_RULES) | tee $(REPORTS)/check_lef.txt
+
+check-lef-bad:
+	@mkdir -p $(LOGS)
+	@if python3 scripts/check_lef.py tests/cases/bad_abstract.lef $(LEF_RULES) > $(LOGS)/check_lef_bad.log 2>&1; then \
+	    cat $(LOGS)/check_lef_bad.log; echo "check-lef-bad: the check passed a bad abstract"; exit 1; \
+	fi; \
+	grep '^FAIL' $(LOGS)/check_lef_bad.log; \
+	echo "check-lef-bad: the check failed as it must"
+
+# ---- Timing model check -------------------------------------------------------
+# Each corner's model against the setup, hold and clock-to-output of the routed netlist, timed with that corner's
+# SPEF in a session of its own. Both sides are read at one input slew and one output load.
+MODEL_SLEW   := 0.174
+MODEL_LOAD   := 0.020
+MODEL_OTHER  := 2.507
+MODEL_CHECK  := $(FLOW_DIR)/model_check
+MODEL_TABLES := $(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK)/netlist_$(corner).tsv)
+
+$(MODEL_CHECK)/netlist_%.tsv: $(VIEWS_DIR)/$(TOP)_%.spef scripts/check_timing_model.tcl
+	@mkdir -p $(MODEL_CHECK) $(LOGS)
+	CHECK_CORNER=$* CHECK_SLEW=$(MODEL_SLEW) CHECK_OTHER_SLEW=$(MODEL_OTHER) CHECK_LOAD=$(MODEL_LOAD) CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	    CHECK_SPEF=$< CHECK_OUT=$@.part $(PNR_RUN) scripts/check_timing_model.tcl \
+	    > $(LOGS)/check_timing_model_$*.log 2>&1 || { tail -n 20 $(LOGS)/check_timing_model_$*.log; exit 1; }
+	mv $@.part $@
+
+check-timing-model: $(MODEL_TABLES)
+	set -o pipefail; python3 scripts/check_timing_model.py --slew $(MODEL_SLEW) --load $(MODEL_LOAD) \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib \
+	    $(MODEL_CHECK)/netlist_$(corner).tsv) | tee $(REPORTS)/check_timing_model.txt
+
+# One setup arc of the slow model scaled by 5%.
+check-timing-model-bad: $(MODEL_CHECK)/netlist_slow.tsv
+	@awk -f tests/cases/bad_timing_model.awk $(VIEWS_DIR)/$(TOP)_slow.lib > $(MODEL_CHECK)/bad_slow.lib
+	@if python3 scripts/check_timing_model.py --slew $(MODEL_SLEW) --load $(MODEL_LOAD) \
+	    --corner slow $(MODEL_CHECK)/bad_slow.lib $(MODEL_CHECK)/netlist_slow.tsv > $(LOGS)/check_timing_model_bad.log; then \
+	    cat $(LOGS)/check_timing_model_bad.log; echo "check-timing-model-bad: the check passed an altered model"; exit 1; \
+	fi; \
+	grep '^FAIL' $(LOGS)/check_timing_model_bad.log; \
+	echo "check-timing-model-bad: the check failed as it must"
 
 # ---- Area by class ------------------------------------------------------------
 # Cell area of the routed layout by class and by the stage that added it, against the synthesized netlist.
