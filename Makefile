@@ -17,6 +17,10 @@ OPENROAD     := openroad -exit -no_splash -threads $(FLOW_THREADS)
 
 export THREADS
 
+# BUILT=1 runs a check on the layout already built and remakes no stage. The planted faults use it, in copies of
+# the build that hold only the files the check reads.
+built         = $(if $(BUILT),,$(1))
+
 .PHONY: all synth floorplan grid global place picture doc-picture timing-modes ci-flow check-floorplan \
         check-floorplan-bad signoff-early clean-flow FORCE
 
@@ -353,6 +357,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW_DIR)/final.gds
 	@failed=0; \
+	$(MAKE) --no-print-directory views || failed=1; \
+	$(MAKE) --no-print-directory tester-patterns || failed=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full || failed=1; \
 	$(MAKE) --no-print-directory scan-check scan-sim SCAN_STAGE=final || failed=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || failed=1; \
@@ -361,6 +367,8 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory netlist-mbist || failed=1; \
 	$(MAKE) --no-print-directory macro-test || failed=1; \
 	$(MAKE) --no-print-directory macro-test-bad || failed=1; \
+	$(MAKE) --no-print-directory tester-sim || failed=1; \
+	$(MAKE) --no-print-directory check-lef check-timing-model || failed=1; \
 	exit $$failed
 
 signoff-timing: $(FLOW_DIR)/final.gds
@@ -371,7 +379,7 @@ signoff-timing: $(FLOW_DIR)/final.gds
 # ==============================================================================
 
 # The floorplan and scan targets, on the placed design and the flow's settings.
-check-floorplan: $(FLOW_DIR)/placed.odb
+check-floorplan: $(call built,$(FLOW_DIR)/placed.odb)
 	python3 scripts/power_sources.py $(FLOW_DIR)/floorplan.def signoff/power.toml --check
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/placed.def $(OPENROAD) scripts/check_floorplan.tcl
@@ -521,6 +529,8 @@ netlist-mbist-bad:
 
 include tb/scan/scan.mk
 include tb/macro/macro.mk
+include tb/tester/tester.mk
+include tests/faults/faults.mk
 
 # ---- Document tables ----------------------------------------------------------
 # The chain table of the test description and the pin table of the integration notes, from the chain file and

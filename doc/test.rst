@@ -72,8 +72,9 @@ clock domains as seldom as it can and is cut where it changes domain or makes
 its longest hops, within a length spread of 1%. The order is written by the
 stitch step to ``scan_chains.tsv`` in the flow's reports, one line for each
 element with its chain, position from scan_in, kind, clock domain, edge,
-instance name and placed centre. That file is the chain order of the
-hand-off.
+instance name and placed centre. ``make tester-patterns`` copies it, with a
+header line, to ``patterns/scan_chains.tsv``, which is the chain order of
+the hand-off.
 
 The chains of the routed layout are given below. A stage is one rising tck
 edge, and the longest chain sets the number of shift cycles. The order
@@ -167,11 +168,82 @@ the scan multiplexer that scan_en holds closed.
 7. TAP and MBIST
 ================
 
-The TAP instructions (IDCODE, MBIST_CTRL, MBIST_STATUS and BYPASS), the MBIST
-control and status registers and the macro numbers are specified in the
-Myrtle-VFI interface description, section 4. The TAP's own registers are
-scanned like every other flip-flop. The falling-edge TDO register ends one
-chain, so in shift mode jtag_tdo follows that chain's scan_out.
+The TAP and the MBIST registers are specified in the Myrtle-VFI interface
+description, section 4. They are restated here in the form the tester uses,
+and the interface description governs where the two differ. The TAP's own
+registers are scanned like every other flip-flop. The falling-edge TDO
+register ends one chain, so in shift mode jtag_tdo follows that chain's
+scan_out.
+
+7.1 Instructions
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Data and
+instructions shift least significant bit first. jtag_tdo changes on the
+falling edge of tck and is 0 outside Shift-IR and Shift-DR. The instruction
+register captures 0101 and resets to IDCODE. The instructions are listed
+below.
+
+.. table:: TAP instructions
+
+   ======  =============  =============  =======  ==========================================
+   Code    Instruction    Data register  DR bits  Function
+   ======  =============  =============  =======  ==========================================
+   0001    IDCODE         IDCODE         32       reads 0x05646001
+   1000    MBIST_CTRL     MBIST_CTRL     8        reads and writes the MBIST control register
+   1001    MBIST_STATUS   MBIST_STATUS   16       reads the MBIST result, writes are ignored
+   1111    BYPASS         BYPASS         1        bypass, also selected by every other code
+   ======  =============  =============  =======  ==========================================
+
+7.2 MBIST registers
+-------------------
+
+MBIST_CTRL is written on Update-DR and captures its own value on Capture-DR.
+Its fields are given below.
+
+.. table:: MBIST_CTRL
+
+   ======  =========  ===================================================
+   Bits    Field      Meaning
+   ======  =========  ===================================================
+   [0]     run        rising starts a test, falling ends or aborts it
+   [1]     port       0 port A, 1 port B (winner banks only)
+   [5:2]   macro      macro number, table below
+   [7:6]   -          write 0
+   ======  =========  ===================================================
+
+The macro and port are taken when run rises and ignored until run falls. A
+selection with no such port (macro 14 or 15, or port B of a PF bank) tests
+nothing and ends with done and fail set. The macro numbers are given below.
+
+.. table:: Macro numbers
+
+   ======  =======  ==========  ======  =======  ==========
+   Number  Bank     BIST ports  Number  Bank     BIST ports
+   ======  =======  ==========  ======  =======  ==========
+   0..7    PF0..7   A           10      WB2_0    A, B
+   8       WB1_0    A, B        11      WB2_1    A, B
+   9       WB1_1    A, B        12      WB3_0    A, B
+   -       -        -           13      WB3_1    A, B
+   ======  =======  ==========  ======  =======  ==========
+
+MBIST_STATUS is captured on Capture-DR. Its fields are given below.
+
+.. table:: MBIST_STATUS
+
+   =======  ==========  ======================================================
+   Bits     Field       Meaning
+   =======  ==========  ======================================================
+   [0]      done        the last test ran to its end
+   [1]      fail        the last test found a mismatch (valid with done)
+   [2]      busy        a test holds the core
+   [11:3]   address     first failing address (valid with fail)
+   [15:12]  macro       macro number of the last test
+   =======  ==========  ======================================================
+
+done and fail are cleared when run rises. A passing test therefore reads
+back as the macro number in bits [15:12] and 001 in bits [2:0], with the
+address field at 0 (0x3001 for PF3, 0xB001 for WB2_1).
 
 8. Checks
 =========
@@ -442,3 +514,230 @@ The results are given below.
 
 Generation takes about 85 s with four SAT runs in parallel, and each
 simulation about 30 s.
+
+10. MBIST run and read
+======================
+
+Each macro port is tested on its own, at core speed, with clk running at
+118.8 MHz and pclk held at 0. test_mode and scan_en stay at 0. The tester
+applies the TAP operations below, all from and back to Run-Test/Idle, and
+tck runs at 50 ns throughout.
+
+.. table:: TAP operations for one macro
+
+   ====  ====================================  ==========  ======================================
+   Step  Operation                             tck cycles  TDO compared
+   ====  ====================================  ==========  ======================================
+   1     rst_n, presetn and jtag_trst_n low    4           -
+   2     resets released                       1           -
+   3     TMS high for five cycles, then low    6           -
+   4     Run-Test/Idle                         200         -
+   5     IR scan, MBIST_CTRL (1000)            10          0101 captured
+   6     DR scan of 8 bits, run set            13          last value written (0x00 after reset)
+   7     IR scan, MBIST_STATUS (1001)          10          0101 captured
+   8     Run-Test/Idle while March C- runs     1,095       -
+   9     DR scan of 16 bits                    21          done 1, fail 0, busy 0, address 0,
+                                                           macro number
+   10    IR scan, MBIST_CTRL (1000)            10          0101 captured
+   11    DR scan of 8 bits, run cleared        13          the value of step 6
+   12    Run-Test/Idle                         4           -
+   ====  ====================================  ==========  ======================================
+
+An IR scan takes four cycles to reach Shift-IR (TMS 1, 1, 0, 0), four shift
+cycles with TMS high on the last, and two cycles back to Run-Test/Idle. A DR
+scan takes three cycles to reach Shift-DR, one cycle a bit and two back. The
+MBIST_CTRL value of step 6 is {00, macro[3:0], port, 1}, so port A of PF3 is
+written as 0x0D and port B of WB2_1 as 0x2F.
+
+For a winner bank, steps 5 to 11 are applied for port A and then again for
+port B. The port B start in step 6 then reads back the cleared port A value.
+scan_out[7:0] is compared at 0 on every cycle, because the test_mode gate
+holds it there outside the scan modes.
+
+The wait of step 8 is a quarter longer than the 5,200 core cycles of a test
+(interface description, section 4.2), which gives
+1.25 x 5,200 / 118.8 MHz = 54.7 us, or 1,095 tck cycles. Step 4 covers the
+1,024 core cycles (173 tck cycles) in which the core clears its window after
+rst_n. The per-macro sequence takes the cycle counts below.
+
+.. table:: MBIST sequence per macro
+
+   ======  ============  =====  ==============  ==========  =========
+   Macros  Banks         Ports  Status          tck cycles  Time
+   ======  ============  =====  ==============  ==========  =========
+   0..7    PF0..7        A      0x0001..0x7001  1,387       69.35 us
+   8..13   WB1_0..WB3_1  A, B   0x8001..0xD001  2,559       127.95 us
+   ======  ============  =====  ==============  ==========  =========
+
+A fixed wait is used instead of polling, so every file has a known length.
+In simulation of the routed netlist the status of PF3 was complete after a
+wait of 862 tck cycles and not after 850 (shortened copies of the MBIST file
+of macro 3, run by hand beside run tester-1), so the wait of 1,095 cycles
+leaves 27% against the simulated run.
+
+11. Tester pattern files
+========================
+
+The tests of sections 5, 9 and 10 are delivered as cycle-based ASCII files,
+one tester cycle a line, in the project's ``patterns`` folder. They are
+generated by ``make tester-patterns`` with scripts/tester_patterns.py and
+committed with ``make tester-patterns-update``. The generator is
+deterministic, and the sign-off configuration lists every committed file as
+rebuilt, so that the sign-off command compares it with a fresh build.
+
+11.1 Format
+-----------
+
+A file starts with one comment line that names the generator and its
+inputs, and a header of keyword lines. The keywords are listed below.
+
+.. table:: Header keywords
+
+   ========  ===================================================================
+   Keyword   Content
+   ========  ===================================================================
+   FORMAT    vfi-cycle 1
+   PATTERN   name of the file's test
+   TIMESET   tester cycle period (50 ns)
+   SIGNAL    one vector column, in column order: pin, direction and timing
+   CLOCK     a free-running input and its frequency (clk at 118.8 MHz)
+   HOLD      an input held at one level for the whole file
+   IGNORE    an output that is never compared
+   CYCLES    number of tester cycles, repeat counts expanded
+   VECTORS   the vectors follow, up to a line END
+   ========  ===================================================================
+
+Lines that start with # are comments and mark the steps of the test. Every
+vector line holds one character for each SIGNAL column, with spaces between
+column groups that carry no meaning. A line that starts with R and a count
+(R1095) is applied that many times. The characters are given below.
+
+.. table:: Vector characters
+
+   =========  ==================================================================
+   Character  Meaning
+   =========  ==================================================================
+   0, 1       input driven low or high, for tck no pulse or one pulse
+   L, H       output compared low or high at the strobe
+   X          output not compared
+   =========  ==================================================================
+
+The columns are the same in every file. They are listed below with the
+timing set.
+
+.. table:: Columns and timing set (period 50 ns)
+
+   =====  =============================================  =====  ==========================
+   Group  Signals                                        Dir    Timing
+   =====  =============================================  =====  ==========================
+   1      tck                                            in     pulse, rise 0 ns, fall 25 ns
+   2      test_mode, scan_en, rst_n, presetn,            in     drive at 10 ns
+          jtag_trst_n
+   3      jtag_tms, jtag_tdi                             in     drive at 10 ns
+   4      scan_in[7] .. scan_in[0]                       in     drive at 10 ns
+   5      scan_out[7] .. scan_out[0]                     out    strobe at 40 ns
+   6      jtag_tdo                                       out    strobe at 40 ns
+   =====  =============================================  =====  ==========================
+
+The tck edge at the start of a cycle takes the inputs of the cycle before
+it, because the inputs change 10 ns after the edge. A strobe sees the state
+after the edge of its own cycle: scan_out is valid 30 ns after the rising
+edge, and jtag_tdo changes on the falling edge at 25 ns. So in Shift-DR the
+cycle that drives a TDI bit also compares the TDO bit shifted out for it.
+In the scan files clk is held at 0. In the MBIST files clk runs free,
+asynchronous to the tester cycle, from before the first vector. pclk and
+the functional inputs (me_prev_*, me_next_*, out_ready, apb_*) are held at
+0 in every file.
+
+11.2 Files
+----------
+
+The files are listed below, with their cycle counts, from run tester-1,
+commit <to be filled>.
+
+.. table:: Pattern files
+
+   =====================  =============================================  =======  ===========  =========
+   File                   Test                                           Cycles   Time         Size
+   =====================  =============================================  =======  ===========  =========
+   chain_flush.vec        chain flush, section 11.3                      2,248    112.40 us    62 kB
+   macro_test.vec         functional-pin macro test, section 9           65,741   3,287.05 us  1,451 kB
+   mbist_macro00..07.vec  MBIST of PF0..7, port A, section 10            1,387    69.35 us     4 kB each
+   mbist_macro08..13.vec  MBIST of WB1_0..WB3_1, ports A and B           2,559    127.95 us    6 kB each
+   files.txt              cycle count and time of each file              -        -            1 kB
+   all                    16 pattern files                               94,439   4,721.95 us  1,585 kB
+   =====================  =============================================  =======  ===========  =========
+
+The scan files start with the reset and test_mode sequence of section 5
+(two cycles each of reset with test_mode 0, reset with test_mode 1, and
+released resets, with tck stopped). The macro test file then applies the 87
+patterns of section 9, each as 746 load cycles and one capture cycle with
+scan_en at 0, with the unload of each pattern compared during the next
+load and a last unload of 746 cycles: 6 + 87 x 747 + 746 = 65,741 cycles
+and 40,704 compared bits.
+
+11.3 Chain flush
+----------------
+
+The flush shifts 748 cycles of 0011 repeated, 748 cycles of its complement
+and 746 cycles of 0 on every scan_in, with odd chains taking the complement
+of even ones. Each scan_out[k] is compared on every cycle that carries a bit
+of the first two parts, from the cycle equal to the chain's stage count
+(section 3), with the inversions of the chain's stitch taken from the
+routed netlist. The file holds 11,968 compares and takes 2,248 cycles.
+
+12. Pattern simulation
+======================
+
+The tester pattern player (tb/tester) reads one pattern file, applies it to
+the routed netlist with the Liberty cell models and the kit's behavioural
+SRAM models, as the macro test does, and compares the outputs at the
+strobe. It prints one verdict line a file with its cycle count, compares and
+tester time, and the first ten mismatches. An unknown keyword, a line with
+the wrong number of characters, a missing END, a cycle count that differs
+from CYCLES, or a file with no compare fails the run. Timing is not
+simulated: the models have zero delay.
+
+``make tester-sim`` runs every committed file, four at a time, and fails on
+a mismatch, a missing file or a run without a verdict line.
+``make tester-sim-bad`` runs the same files on a copy of the netlist in which
+bit 63 of the BIST data input of PF3 (A_BIST_DIN[63]) is tied low. It passes
+only when the MBIST file of macro 3 fails on its compares and every other
+file passes.
+
+The results are given below (run tester-1, commit <to be filled>).
+
+.. table:: Pattern simulation on the routed netlist
+
+   ==========================================  ==========================================================
+   Check                                       Result
+   ==========================================  ==========================================================
+   tester-sim                                  16 of 16 files pass, 94,439 cycles and 265,152 compares
+   tester-sim-bad, PF3 A_BIST_DIN[63] tied     mbist_macro03 fails on 1 compare (the MBIST_STATUS fail
+   low                                         bit reads 1), the other 15 files pass, as required
+   ==========================================  ==========================================================
+
+tester-sim took 122 s with four runs at once on a shared machine. The
+macro test file took 57 s of it, and every other file 16 to 47 s.
+
+13. Tester time
+===============
+
+Every part takes the whole set of files once. The tester time at a tck
+period of 50 ns is given below (run tester-1, commit <to be filled>).
+
+.. table:: Tester time per part
+
+   =====================  ======  ============  ==========
+   Set                    Files   tck cycles    Time
+   =====================  ======  ============  ==========
+   chain flush            1       2,248         0.112 ms
+   macro test             1       65,741        3.287 ms
+   MBIST, PF banks        8       11,096        0.555 ms
+   MBIST, WB banks        6       15,354        0.768 ms
+   all                    16      94,439        4.722 ms
+   =====================  ======  ============  ==========
+
+The macro test takes 70% of the time. The MBIST files each repeat the 211
+cycles of steps 1 to 4 of section 10, which a test program that joins them
+into one file can leave out after the first, saving 2,743 cycles.

@@ -101,3 +101,89 @@ scheme = "other"
 from   = ["u_mbist.fail_q", "u_mbist.fail_addr_q", "u_mbist.macro_q"]
 to     = ["u_jtag_tap.dr_shift_q"]
 reason = "MBIST result, held while done is set; MBIST_STATUS is valid only with its synchronised done bit, which software polls first"
+
+# ---- Hand-off views and patterns ---------------------------------------------------
+# make views and make tester-patterns build these from the routed layout before the sign-off command runs.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/flow/views/*.sdc"
+
+[[rebuilt]]
+committed = "patterns/*.vec"
+built     = "build/tester/patterns/*.vec"
+
+[[rebuilt]]
+committed = "patterns/*.t*"
+built     = "build/tester/patterns/*.t*"
+
+# ---- Faults of the project's own checks -------------------------------------------
+# Each is planted in a copy of the build and must make its check fail. The checks run with BUILT=1, so no stage
+# of the layout is remade in the copy. The slower ones run only at a release.
+[[fault]]
+name    = "scan_chain_swapped"
+build   = "make fault-scan-chain"
+command = "make scan-check SCAN_STAGE=final BUILT=1"
+says    = "FAIL connections    2 broken links"
+needs   = ["build/flow/final.def"]
+
+[[fault]]
+name    = "scan_shift_broken_chain"
+build   = "make fault-scan-shift SCAN_STAGE=final BUILT=1"
+command = "make scan-sim SCAN_STAGE=final BUILT=1"
+says    = "7 passed, 1 failed"
+needs   = ["build/flow/final.odb"]
+release = true
+
+[[fault]]
+name    = "mbist_data_bit"
+build   = "make fault-mbist-data"
+command = "make netlist-mbist"
+says    = "ports passing March C-: 19 of 20"
+needs   = ["build/flow/final.v"]
+release = true
+
+[[fault]]
+name    = "macro_test_address_pin"
+build   = "make fault-macro-address BUILT=1"
+command = "make macro-test BUILT=1"
+says    = "MACRO_TEST FAIL: 1 failures in 87 patterns"
+needs   = ["build/flow/final.v"]
+release = true
+
+[[fault]]
+name    = "floorplan_macro_turned"
+build   = "make fault-floorplan"
+command = "make check-floorplan BUILT=1"
+says    = "FAIL macro_orientation      u_pf_rmw_0.u_ram.u_macro R180"
+needs   = ["build/flow/floorplan.def", "build/flow/placed.def"]
+
+[[fault]]
+name    = "clock_sram_on_root"
+build   = "make fault-clock-pin"
+command = "make clock-report"
+says    = "FAIL  SRAM clock pin lead, 39 of 40 pins"
+needs   = ["build/flow/cts.odb"]
+
+[[fault]]
+name    = "four_state_reset_lost"
+build   = "make fault-four-state"
+command = "make netlist-four-state"
+says    = "out_valid x"
+needs   = ["build/flow/final.v"]
+
+[[fault]]
+name    = "timing_model_arc_scaled"
+build   = "make fault-timing-model"
+command = "make check-timing-model"
+says    = "FAIL slow: me_prev_valid clk setup_rising"
+needs   = ["build/flow/views/myrtle_vfi.v", "build/flow/views/myrtle_vfi_slow.spef",
+           "build/flow/views/myrtle_vfi_typ.spef", "build/flow/views/myrtle_vfi_fast.spef"]
+release = true

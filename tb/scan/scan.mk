@@ -14,7 +14,7 @@ SCAN_EXCHANGE := 3:100:300
 .PHONY: scan-check scan-check-bad scan-sim scan-sim-bad scan-all
 
 # ---- Chain check --------------------------------------------------------------
-scan-check: $(FLOW_DIR)/$(SCAN_STAGE).odb
+scan-check: $(call built,$(FLOW_DIR)/$(SCAN_STAGE).odb)
 	python3 scripts/check_scan.py --def $(FLOW_DIR)/$(SCAN_STAGE).def --chains $(SCAN_CHAINS)
 
 # The small case passes as stitched. It must fail with its bad chain file, and again where its
@@ -37,9 +37,9 @@ scan-check-bad:
 	@echo "scan-check-bad: the check failed as it must"
 
 # ---- Shift simulation ---------------------------------------------------------
-$(SCAN_SIM_DIR)/$(SCAN_STAGE).v: $(FLOW_DIR)/$(SCAN_STAGE).odb
+$(SCAN_SIM_DIR)/$(SCAN_STAGE).v: $(call built,$(FLOW_DIR)/$(SCAN_STAGE).odb)
 	@mkdir -p $(SCAN_SIM_DIR)
-	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_RUN) tb/scan/write_netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1
+	NETLIST_DB=$(FLOW_DIR)/$(SCAN_STAGE).odb NETLIST_OUT=$@ $(PNR_RUN) tb/scan/write_netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1
 
 scan-sim: $(SCAN_SIM_DIR)/$(SCAN_STAGE).v
 	$(if $(SIM_RUN),,$(error SIM_RUN, the simulator's command, is not set))
