@@ -529,6 +529,7 @@ netlist-mbist-bad:
 
 include tb/scan/scan.mk
 include tb/macro/macro.mk
+include tb/bench.mk
 include tb/tester/tester.mk
 include tests/faults/faults.mk
 

@@ -77,11 +77,10 @@
       "+test=motion",
       "+test=edges",
       "+test=errors",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=tap_reset",
+      "+test=resets",
       "+test=mbist",
       "+test=stalls",
+      "+test=stalls +seed=2",
       "+test=apb",
       "+test=test_mode"
     ]

@@ -9,6 +9,12 @@ steps=(
     model-check
     four-state
     signoff-function
+    bench-seeds
+    bench-seeds-bad
+    formal-tap
+    formal-tap-bad
+    formal-mbist
+    formal-mbist-bad
     ci-flow
     scan-sim
     scan-sim-bad

@@ -1,0 +1,229 @@
+.. ===========================================================================
+.. verification.rst : top-level testbench, seeds and mutant answers
+.. ===========================================================================
+
+=============================
+Myrtle-VFI verification
+=============================
+
+1. Testbench
+============
+
+The top-level testbench (myrtle_vfi_tb) holds the block once, as dut, and
+drives every interface: two motion-estimator stream sources, an APB master
+and a TAP master. Each run reads one or more case folders in tests/cases,
+which the reference model writes. A case holds the words of both input
+streams, the expected output words, the APB settings with the stream
+positions at which they are written, and the counter values that the APB
+registers must show at the end.
+
+The output checker compares every word taken on the output port with the next
+expected word. Port assertions check that no ready output and no out_valid is
+high while rst_n is low, that these outputs are known after reset, and that
+out_data holds while out_ready is low. Each reset is released in the first
+cycle of an access on its own interface. A watchdog ends a run at about twice
+the clk cycles that it needs, and 20 failures end it at once.
+
+A run prints its stimulus signature (section 3) and then BENCH PASS or BENCH
+FAIL as its last line of its own.
+
+2. Runs
+=======
+
+Sign-off runs the bench in Verilator once for each entry of the design
+description, and adds +period_ns with the period of clk. A run is named after
+its plusargs (test=stalls,seed=2). The runs are listed below.
+
+.. table:: Testbench runs
+
+   =====================  ==========================  ==================================================================
+   Plusargs               Cases                       Checks
+   =====================  ==========================  ==================================================================
+   +test=workload         workload                    one 240 x 135 field against the model, FIGURE field_cycles, and
+                                                      the activity for power
+   +test=fields           fields                      four back-to-back fields of two sizes and thresholds, with long
+                                                      output stalls one row before and at every field start
+   +test=motion           motion                      uniform motion at phases 1, 2 and 3, and a flat field whose
+                                                      labels must all be normal
+   +test=edges            edges                       vectors at and past the clamp, many updates of one block,
+                                                      thresholds 63 and 0
+   +test=errors           errors                      short and long fields, a phase error, streams one field apart,
+                                                      and the error counters
+   +test=resets           core_reset, apb_reset,      each reset alone in mid-traffic, with an access in the first
+                          tap_reset                   cycle after it ends
+   +test=mbist            mbist                       March C- on all 20 ports, two selections with no such port, a
+                                                      rewrite of MBIST_CTRL during a test, and aborts in mid-traffic
+                                                      by run and by jtag_trst_n
+   +test=stalls           stalls                      30 % gaps on both input streams and out_ready low in 40 % of
+                                                      cycles, at the default stimulus
+   +test=stalls +seed=2   stalls                      the same at seed 2
+   +test=apb              apb                         every register: reset values, clamps, byte addresses, read-only
+                                                      and unmapped addresses, then one field
+   +test=test_mode        apb                         one field, all resets in test_mode with the core and APB on tck,
+                                                      a field there, and a field after leaving test_mode
+   =====================  ==========================  ==================================================================
+
+Run resets takes its three cases in turn. Between two cases every reset is
+asserted, the next case is loaded and the resets are released again as at
+power-up, so each case starts from the same state as a run of its own. The
+steps are given in the table below.
+
+.. table:: Steps of run resets
+
+   ==========  ================================================================================
+   Case        Steps
+   ==========  ================================================================================
+   core_reset  rst_n falls between clk edges in the middle of the first field, the ready
+               outputs and out_valid must be low 1 ns later, FIELD_SIZE is read while rst_n is
+               low, and the second field follows the release
+   apb_reset   presetn is asserted half way through the first field, FIELD_SIZE is read in the
+               first pclk cycle after its release, and the defaults reach the core for the
+               next field
+   tap_reset   every instruction is scanned and checked, jtag_trst_n is asserted in
+               mid-traffic, and IDCODE is read with a TMS sequence that starts on the first
+               tck edge after the release
+   ==========  ================================================================================
+
+A selection with no such port (macro 14, or port B of a PF bank) must hold
+both ready outputs low for exactly 1,039 clk cycles, the length measured on
+the RTL. That time is the hold, the restart of the core and the window clear,
+so the check catches a restart that ends early or late. A full March test
+holds them low for at least 6,144 cycles (5,120 operations and the 1,024
+cycles of the clear).
+
+3. Seeds and stimulus
+=====================
+
+The random stimulus is the gap decision of each stream source (a word is
+offered when a draw from 0 to 99 is at least the gap percentage) and, in run
+stalls, the level of out_ready (high when a draw is at least 40). In the other
+runs the gap is 0 % and out_ready is high or follows a fixed plan, so their
+stimulus does not depend on the seed.
+
+Without +seed the bench draws from the simulator's $urandom, which each
+driver seeds with $urandom(7919 + offset) as the bench always did, so the
+workload run, whose cycle count and activity sign-off records, keeps its
+stimulus. With +seed=N
+each driver runs its own xorshift32 generator, started from N x 7919 plus the
+driver's offset (1 for the previous-field source, 2 for the next-field source,
+3 for out_ready). A seed then gives the same stimulus in every simulator, and
+it is not affected by +verilator+seed or by a reseed of $urandom. Note that
++seed=1 is not the default stimulus.
+
+Every run ends with a line of three CRC-32 values (polynomial 0xEDB88320,
+start value 0xFFFFFFFF), one bit a step: the gap decisions of the
+previous-field source, those of the next-field source, and out_ready at
+every falling clk edge.
+
+.. code-block:: text
+
+   stimulus signature: previous 8f4286e8, next 63fd380f, out_ready d25d0e53
+
+make bench-seeds builds the bench in Verilator, runs stalls at seeds 1 and 2,
+and fails when either run fails or the two signatures are equal. From a clean
+build folder it took 96 s with bench-seeds-bad, on four threads. make
+bench-seeds-bad runs seed 1 twice and passes only when that comparison fails.
+make bench-seeds-sim repeats bench-seeds in the project simulator. The
+signatures measured on the working tree of 2026-12-20 are listed below.
+
+.. table:: Stimulus signatures of run stalls
+
+   ==========  ==========  ===========================================
+   Simulator   Plusargs    previous, next, out_ready
+   ==========  ==========  ===========================================
+   Verilator   (none)      8471258b, 52aa21c4, 427f0154
+   Verilator   +seed=1     835eb1b5, 9425d8ee, 87bf11e3
+   Verilator   +seed=2     8f4286e8, 63fd380f, d25d0e53
+   simulator   (none)      353be348, 52c90597, 25cc4e32
+   simulator   +seed=1     835eb1b5, 9425d8ee, 87bf11e3
+   simulator   +seed=2     8f4286e8, 63fd380f, d25d0e53
+   ==========  ==========  ===========================================
+
+The default stimulus was compared with that of the bench before the seed
+change, with the same signature lines added to a copy of the old bench. All
+twelve runs of that bench gave the same three signatures and the same cycle
+counts in Verilator (+verilator+seed+1, as sign-off runs it), and the workload
+run printed field_cycles 498741 in both. Run stalls also gave the same
+signatures and cycles without +seed in the simulator, and the workload run the
+same field_cycles. The sign-off function run of section 5 printed the same
+signatures for every run that kept its name, and field_cycles 498741.
+
+4. Mutant survivors
+===================
+
+The sign-off function run before these changes left four mutants uncaught.
+Each is answered in the table below, either by a run of the bench or by a
+proof that it changes no output.
+
+.. table:: Answers to the surviving mutants
+
+   ======  =================================  ===============================  =====================================
+   Number  Change                             Answer                           Result
+   ======  =================================  ===============================  =====================================
+   0       jtag_tap, line 59: bit 2 of the    proof, make formal-tap (bad      Equal after the case is resolved
+           UPDATE_DR case item inverted, so   twin make formal-tap-bad)        into a mux tree: 83 of 83 points
+           it also matches EXIT1_IR                                            proved. Not proved in the parallel
+                                                                               form, where the next state in
+                                                                               EXIT1_IR is undefined
+   9       pf_rmw, line 38: phase of bank 0   none                             Open (section 4.1)
+           never reset
+   31      mbist, line 237: restart_q held    run mbist, exact hold of a       Caught by run test=mbist. The
+           for one cycle only                 selection with no such port      simulator showed 1,037 cycles
+                                                                               against 1,039
+   97      mbist, line 138: port_q inverted   proof, make formal-mbist (bad    Proved equal (PDR, from a start of
+           for every reader, its own hold     twin make formal-mbist-bad)      zeros, any inputs)
+           path included
+   ======  =================================  ===============================  =====================================
+
+Mutant 0 makes two items of one case match state EXIT1_IR. Once Yosys turns
+the case into a mux tree (pmuxtree), EXIT1_IR's own item decides, so the TAP
+is unchanged, and no bench run saw a difference. A proof in the
+parallel-case form can't pass, because two selected items with different
+values leave the next state undefined there, so sign-off may keep listing it.
+
+Mutant 97 inverts port_q also in its own hold path, so the register toggles
+in every cycle between the start of a test and the check of the selection.
+The number of clk edges between them is fixed and odd, so the inverted read
+gives back the port that was written, and the engine's outputs do not change.
+Sign-off's own proof of the whole block left it undecided, so it may still be
+listed there as a survivor.
+
+4.1 Mutant 9
+------------
+
+Without its reset, the phase copy of bank 0 follows frame_phase + 1 while the
+core is held in reset, so it is one phase ahead in the first cycle after the
+release. That cycle is the first write of the window clear, to word 0, which
+bank 0 then does not take. Word 0 of bank 0 keeps its old contents after every
+core reset and MBIST restart. No run catches this. The word belongs to the
+first block row, and in no case so far has the stale word changed an output
+word. A trial run in Verilator, not kept, that reset the core in the middle of
+the tap_reset field and then ran the apb_reset field did not catch it either,
+with the memories started at all ones and at random. A case that catches it needs a core reset while word 0 of bank 0
+holds a low-error candidate, followed by a field whose candidates there are
+worse. That case needs the case generator and is not written yet. Neither has
+a proof been tried.
+
+5. Runs of record
+=================
+
+The figures in this document come from the runs below.
+
+.. table:: Runs of record
+
+   ======================================  ==================================================================
+   Run                                     Result
+   ======================================  ==================================================================
+   sign-off function run in                design, bench, coverage and mutants pass. Bench: 11 runs,
+   build/signoff_function on the working   17.3 s of simulation on a shared machine, field_cycles
+   tree of 2026-12-20                      498741. Coverage: 99.38 % of lines and 99.43 % of branches.
+                                           Mutants: 28 of 30 and 19 of 20 caught, survivors 0, 9
+                                           and 97
+   make formal-tap, formal-tap-bad,        proofs pass, bad twins fail as they must
+   formal-mbist, formal-mbist-bad
+   make bench-seeds, bench-seeds-bad,      signatures as in section 3
+   bench-seeds-sim
+   ======================================  ==================================================================
+
+Gate-level runs of the bench (sign-off's gatesim) were not repeated for these
+changes.
