@@ -151,6 +151,14 @@ needs   = ["build/flow/final.v"]
 release = true
 
 [[fault]]
+name    = "mbist_port_skipped"
+patch   = "tests/faults/mbist_skip_port.patch"
+command = "make netlist-mbist"
+says    = "ports passing March C-: 19 of 20"
+needs   = ["build/flow/final.v"]
+release = true
+
+[[fault]]
 name    = "macro_test_address_pin"
 build   = "make fault-macro-address BUILT=1"
 command = "make macro-test BUILT=1"
