@@ -50,7 +50,7 @@ its plusargs (test=stalls,seed=2). The runs are listed below.
    +test=errors           errors                      short and long fields, a phase error, streams one field apart,
                                                       and the error counters
    +test=resets           core_reset, apb_reset,      each reset alone in mid-traffic, with an access in the first
-                          tap_reset                   cycle after it ends
+                          tap_reset, reset_clear      cycle after it ends, and the window clear after a core reset
    +test=mbist            mbist                       March C- on all 20 ports, two selections with no such port, a
                                                       rewrite of MBIST_CTRL during a test, and aborts in mid-traffic
                                                       by run and by jtag_trst_n
@@ -63,26 +63,28 @@ its plusargs (test=stalls,seed=2). The runs are listed below.
                                                       a field there, and a field after leaving test_mode
    =====================  ==========================  ==================================================================
 
-Run resets takes its three cases in turn. Between two cases every reset is
+Run resets takes its four cases in turn. Between two cases every reset is
 asserted, the next case is loaded and the resets are released again as at
 power-up, so each case starts from the same state as a run of its own. The
 steps are given in the table below.
 
 .. table:: Steps of run resets
 
-   ==========  ================================================================================
-   Case        Steps
-   ==========  ================================================================================
-   core_reset  rst_n falls between clk edges in the middle of the first field, the ready
-               outputs and out_valid must be low 1 ns later, FIELD_SIZE is read while rst_n is
-               low, and the second field follows the release
-   apb_reset   presetn is asserted half way through the first field, FIELD_SIZE is read in the
-               first pclk cycle after its release, and the defaults reach the core for the
-               next field
-   tap_reset   every instruction is scanned and checked, jtag_trst_n is asserted in
-               mid-traffic, and IDCODE is read with a TMS sequence that starts on the first
-               tck edge after the release
-   ==========  ================================================================================
+   ===========  ================================================================================
+   Case         Steps
+   ===========  ================================================================================
+   core_reset   rst_n falls between clk edges in the middle of the first field, the ready
+                outputs and out_valid must be low 1 ns later, FIELD_SIZE is read while rst_n is
+                low, and the second field follows the release
+   apb_reset    presetn is asserted half way through the first field, FIELD_SIZE is read in the
+                first pclk cycle after its release, and the defaults reach the core for the
+                next field
+   tap_reset    every instruction is scanned and checked, jtag_trst_n is asserted in
+                mid-traffic, and IDCODE is read with a TMS sequence that starts on the first
+                tck edge after the release
+   reset_clear  the steps of core_reset, with fields that make a missed clear of word 0 of PF
+                bank 0 visible in the first output word after the release (section 4.1)
+   ===========  ================================================================================
 
 A selection with no such port (macro 14, or port B of a PF bank) must hold
 both ready outputs low for exactly 1,039 clk cycles, the length measured on
@@ -145,7 +147,7 @@ twelve runs of that bench gave the same three signatures and the same cycle
 counts in Verilator (+verilator+seed+1, as sign-off runs it), and the workload
 run printed field_cycles 498741 in both. Run stalls also gave the same
 signatures and cycles without +seed in the simulator, and the workload run the
-same field_cycles. The sign-off function run of section 5 printed the same
+same field_cycles. The first sign-off function run of section 5 printed the same
 signatures for every run that kept its name, and field_cycles 498741.
 
 4. Mutant survivors
@@ -165,8 +167,9 @@ proof that it changes no output.
            it also matches EXIT1_IR                                            proved. Not proved in the parallel
                                                                                form, where the next state in
                                                                                EXIT1_IR is undefined
-   9       pf_rmw, line 38: phase of bank 0   none                             Open (section 4.1)
-           never reset
+   9       pf_rmw, line 38: phase of bank 0   run resets, case reset_clear     Caught by run test=resets, in the
+           never reset                        (section 4.1)                    mutated bench and in the second
+                                                                               sign-off function run of section 5
    31      mbist, line 237: restart_q held    run mbist, exact hold of a       Caught by run test=mbist. The
            for one cycle only                 selection with no such port      simulator showed 1,037 cycles
                                                                                against 1,039
@@ -193,16 +196,38 @@ listed there as a survivor.
 
 Without its reset, the phase copy of bank 0 follows frame_phase + 1 while the
 core is held in reset, so it is one phase ahead in the first cycle after the
-release. That cycle is the first write of the window clear, to word 0, which
-bank 0 then does not take. Word 0 of bank 0 keeps its old contents after every
-core reset and MBIST restart. No run catches this. The word belongs to the
-first block row, and in no case so far has the stale word changed an output
-word. A trial run in Verilator, not kept, that reset the core in the middle of
-the tap_reset field and then ran the apb_reset field did not catch it either,
-with the memories started at all ones and at random. A case that catches it needs a core reset while word 0 of bank 0
-holds a low-error candidate, followed by a field whose candidates there are
-worse. That case needs the case generator and is not written yet. Neither has
-a proof been tried.
+release. That cycle issues the first write of the window clear, to word 0,
+and bank 0 does not load it into its slot register. Word 0 of bank 0 then
+keeps its old contents after every core reset and MBIST restart. The word
+holds block 0 of row R = 0, the first block of the first field after the
+reset. In the earlier cases the stale word never changed an output word in
+Verilator, so no run caught the mutant.
+
+Case reset_clear is the last case of run resets. Its first field is a
+uniform pan of (128, 0) quarter-pel at phase 1 with err 0, which leaves a
+candidate of that vector with err 0 in block (0, 0). The core is reset in the
+middle of that field, before pass 3 has read row 0. The second field has the
+same pan at phase 2 with errs from 10 to 60. An update of the same vector
+merges with a stale candidate and keeps the lower err, so a missed clear
+gives err 0 in the first output word where the model gives 10.
+
+The bench was built in Verilator with the mutated netlist that sign-off
+simulates, in which every mutant sits behind a select. Run test=resets
+passed with no mutant selected and failed with mutant 9 at the first word
+after the reset, as shown below. It failed the same way with the memories
+started at random values (+verilator+rand+reset+2).
+
+.. code-block:: text
+
+   OUT: expect.hex word 192, field 1 word 0 is 0x10000005 (vx 128, vy 0, err 0, label 10, sof 1)
+   at 237484.407 ns, expected 0x10000055 (vx 128, vy 0, err 10, label 10, sof 1)
+
+In the four-state simulator a copy of pf_rmw without bank 0's phase reset
+already fails in case core_reset, because word 0 of bank 0 is then never
+cleared after power-up and its unknown value reaches the output. Sign-off
+runs the bench in two states, where the memories start at all ones, and such
+a word loses every err compare. Run resets takes 31,089 clk cycles with the
+new case, against 24,393 before.
 
 5. Runs of record
 =================
@@ -219,6 +244,12 @@ The figures in this document come from the runs below.
    tree of 2026-12-20                      498741. Coverage: 99.38 % of lines and 99.43 % of branches.
                                            Mutants: 28 of 30 and 19 of 20 caught, survivors 0, 9
                                            and 97
+   sign-off function run in                design, bench, coverage and mutants pass. Bench: 11 runs,
+   build/signoff_function2 on the working  18.6 s of simulation on a shared machine, field_cycles
+   tree of 2026-12-20, with case           498741. Coverage: 99.38 % of lines and 99.43 % of branches.
+   reset_clear                             Mutants: 29 of 30 and 19 of 20 caught, mutant 9 by
+                                           test=resets, survivors 0 and 97. The workload run kept its
+                                           stimulus signature, and run resets took 31,089 clk cycles
    make formal-tap, formal-tap-bad,        proofs pass, bad twins fail as they must
    formal-mbist, formal-mbist-bad
    make bench-seeds, bench-seeds-bad,      signatures as in section 3

@@ -370,6 +370,21 @@ def case_apb():
     return case
 
 
+def case_reset_clear():
+    # Block (0, 0) is projected in bank 0 at word 0. The first field leaves a
+    # zero-err candidate there when the core is reset in its middle, and the
+    # second field moves the same way with higher errs. A word that the
+    # window clear misses would merge and bring the err of that block down.
+    case = Case("reset_clear", 112)
+    case.settings(16, 12, 16)
+    pan = uniform(128, 0, [0] * 192)
+    case.field(pan, pan, 1)
+    case.segment()
+    case.field(uniform(128, 0, [case.rng.randint(10, 60) for _ in range(192)]),
+               uniform(128, 0, [case.rng.randint(10, 60) for _ in range(192)]), 2)
+    return case
+
+
 def all_cases():
     return [
         case_workload(),
@@ -383,6 +398,7 @@ def all_cases():
         small_scene_case("mbist", 109, (1, 2, 3), segments=True),
         case_stalls(),
         case_apb(),
+        case_reset_clear(),
     ]
 
 # -----------------------------------------------------------------------------
