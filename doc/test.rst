@@ -572,7 +572,7 @@ rst_n. The per-macro sequence takes the cycle counts below.
 A fixed wait is used instead of polling, so every file has a known length.
 In simulation of the routed netlist the status of PF3 was complete after a
 wait of 862 tck cycles and not after 850 (shortened copies of the MBIST file
-of macro 3, run by hand beside run tester-1), so the wait of 1,095 cycles
+of macro 3, run by hand on the routed netlist of run signoff-2), so the wait of 1,095 cycles
 leaves 27% against the simulated run.
 
 11. Tester pattern files
@@ -652,8 +652,8 @@ the functional inputs (me_prev_*, me_next_*, out_ready, apb_*) are held at
 11.2 Files
 ----------
 
-The files are listed below, with their cycle counts, from run tester-1,
-commit <to be filled>.
+The files are listed below, with their cycle counts, from run release-1,
+commit ab8ce6d.
 
 .. table:: Pattern files
 
@@ -705,7 +705,7 @@ bit 63 of the BIST data input of PF3 (A_BIST_DIN[63]) is tied low. It passes
 only when the MBIST file of macro 3 fails on its compares and every other
 file passes.
 
-The results are given below (run tester-1, commit <to be filled>).
+The results are given below (run release-1, commit ab8ce6d).
 
 .. table:: Pattern simulation on the routed netlist
 
@@ -717,14 +717,14 @@ The results are given below (run tester-1, commit <to be filled>).
    low                                         bit reads 1), the other 15 files pass, as required
    ==========================================  ==========================================================
 
-tester-sim took 122 s with four runs at once on a shared machine. The
-macro test file took 57 s of it, and every other file 16 to 47 s.
+In run release-1, tester-sim took 93 s with four runs at once. The macro
+test file took 35 s of it, and every other file 16 to 26 s.
 
 13. Tester time
 ===============
 
 Every part takes the whole set of files once. The tester time at a tck
-period of 50 ns is given below (run tester-1, commit <to be filled>).
+period of 50 ns is given below (run release-1, commit ab8ce6d).
 
 .. table:: Tester time per part
 

@@ -112,6 +112,13 @@ driver's offset (1 for the previous-field source, 2 for the next-field source,
 it is not affected by +verilator+seed or by a reseed of $urandom. Note that
 +seed=1 is not the default stimulus.
 
+The earlier bench seeded $urandom from +seed alone. That seed did reach the
+stimulus in both Verilator 5.046 and the project simulator: run stalls at
+seeds 1 and 2 gave different signatures in each, but different ones in the
+two simulators. The own generator was added so that a seed names one
+stimulus in every simulator and in sign-off's gate-level runs, which reseed
+$urandom.
+
 Every run ends with a line of three CRC-32 values (polynomial 0xEDB88320,
 start value 0xFFFFFFFF), one bit a step: the gap decisions of the
 previous-field source, those of the next-field source, and out_ready at
@@ -166,7 +173,7 @@ proof that it changes no output.
            UPDATE_DR case item inverted, so   twin make formal-tap-bad)        into a mux tree: 83 of 83 points
            it also matches EXIT1_IR                                            proved. Not proved in the parallel
                                                                                form, where the next state in
-                                                                               EXIT1_IR is undefined
+                                                                               EXIT1_IR is undefined: a weakness
    9       pf_rmw, line 38: phase of bank 0   run resets, case reset_clear     Caught by run test=resets, in the
            never reset                        (section 4.1)                    mutated bench and in the second
                                                                                sign-off function run of section 5
@@ -178,11 +185,19 @@ proof that it changes no output.
            path included
    ======  =================================  ===============================  =====================================
 
-Mutant 0 makes two items of one case match state EXIT1_IR. Once Yosys turns
-the case into a mux tree (pmuxtree), EXIT1_IR's own item decides, so the TAP
-is unchanged, and no bench run saw a difference. A proof in the
-parallel-case form can't pass, because two selected items with different
-values leave the next state undefined there, so sign-off may keep listing it.
+Mutant 0 makes two items of one case match state EXIT1_IR: the mutated
+UPDATE_DR item and EXIT1_IR's own, which stands later in the case. Yosys
+reads the case as a parallel selection ($pmux), in which two selected items
+with different values leave the next state undefined, so no proof in that
+form can pass and sign-off keeps listing it. The proof of make formal-tap
+resolves the selection into a mux tree (pmuxtree), where the later item
+wins, and in that form the TAP is unchanged (83 of 83 points). Note that a
+first-match reading of the source, where the UPDATE_DR item stands first,
+would change the TAP's path out of EXIT1_IR. Every IR scan passes through
+EXIT1_IR and no run caught the mutant, so the simulated mutant evidently
+takes EXIT1_IR's own item as well. The proof is
+therefore complete only for the resolution that the mux tree makes, and the
+mutant stays listed as a weakness.
 
 Mutant 97 inverts port_q also in its own hold path, so the register toggles
 in every cycle between the start of a test and the check of the selection.
@@ -239,15 +254,15 @@ The figures in this document come from the runs below.
    ======================================  ==================================================================
    Run                                     Result
    ======================================  ==================================================================
-   sign-off function run in                design, bench, coverage and mutants pass. Bench: 11 runs,
-   build/signoff_function on the working   17.3 s of simulation on a shared machine, field_cycles
-   tree of 2026-12-20                      498741. Coverage: 99.38 % of lines and 99.43 % of branches.
+   sign-off function run on the bench of   design, bench, coverage and mutants pass. Bench: 11 runs,
+   commit d878b51                          17.3 s of simulation on a shared machine, field_cycles
+                                           498741. Coverage: 99.38 % of lines and 99.43 % of branches.
                                            Mutants: 28 of 30 and 19 of 20 caught, survivors 0, 9
                                            and 97
-   sign-off function run in                design, bench, coverage and mutants pass. Bench: 11 runs,
-   build/signoff_function2 on the working  18.6 s of simulation on a shared machine, field_cycles
-   tree of 2026-12-20, with case           498741. Coverage: 99.38 % of lines and 99.43 % of branches.
-   reset_clear                             Mutants: 29 of 30 and 19 of 20 caught, mutant 9 by
+   sign-off function run on the bench of   design, bench, coverage and mutants pass. Bench: 11 runs,
+   commit ab8ce6d, with case reset_clear   18.6 s of simulation on a shared machine, field_cycles
+                                           498741. Coverage: 99.38 % of lines and 99.43 % of branches.
+                                           Mutants: 29 of 30 and 19 of 20 caught, mutant 9 by
                                            test=resets, survivors 0 and 97. The workload run kept its
                                            stimulus signature, and run resets took 31,089 clk cycles
    make formal-tap, formal-tap-bad,        proofs pass, bad twins fail as they must
@@ -256,5 +271,8 @@ The figures in this document come from the runs below.
    bench-seeds-sim
    ======================================  ==================================================================
 
-Gate-level runs of the bench (sign-off's gatesim) were not repeated for these
-changes.
+Sign-off's gate-level runs of the bench (gatesim, every run on the
+synthesis netlist and the routed netlist) passed 22 of 22 items on both
+benches, on the layout of run signoff-2. Run release-1 repeats the sign-off
+checks of this document on its own build, and CI runs the seed check and
+the two proofs on every landing.

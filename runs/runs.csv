@@ -12,3 +12,4 @@ area-4,899c601,sign-off timing,-0.126,-0.521,+0.037,0,0,707168,55.8,area-0 with 
 area-5,899c601,sign-off timing,-0.064,-0.100,+0.024,0,0,697292,55.6,area-0 with tie cells rebuilt after placement (groups up to 80 um); slack electrical and clocks only
 signoff-2,72cd7d1,sign-off,+0.202,0.000,+0.051,0,0,703853,55.7,whole sign-off run; checksums equal to clean builds (repeat-1): SIGNOFF PASS in every mode and corner with the goals; scan chain and shift; clock; four-state; MBIST and macro tests of the routed netlist all pass
 repeat-1,72cd7d1,repeat build,,,,,,703853,55.7,two clean builds side by side gave the same synthesis netlist; final DEF; routed netlist and GDS as signoff-2
+release-1,ab8ce6d,sign-off (release),+0.202,0.000,+0.051,0,0,703853,55.7,make signoff --release from a clean checkout and empty build: SIGNOFF PASS with release bars; rebuilt 23 of 23; faults 9 of 9; record 16 of 16; every own check passes; checksums equal to signoff-2
