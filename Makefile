@@ -141,13 +141,25 @@ timing-modes: $(FLOW_DIR)/placed.odb
 # The stages after placement repair and time both corners, and read the layout tool's own options from the hooks.
 ROUTE_FILES  := $(STAGE_FILES) $(PNR_HOOKS)
 
-.PHONY: cts groute route fill eco final gds views area-classes clock-report layout-picture doc-layout signoff \
+.PHONY: spares cts groute decap route fill eco final gds views area-classes clock-report layout-picture doc-layout signoff \
         signoff-timing
+
+# ---- Spare cells ----------------------------------------------------------------
+# The report checks the group count of the specification's spare plan and the reach from every logic cell.
+SPARE_GROUPS := 51
+SPARE_REACH  := 400
+
+spares: $(FLOW_DIR)/spares.odb
+
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/placed.odb FORCE
+	$(call stage,spares,$<.sha256 flow/spares.tcl $(STAGE_FILES),\
+	    FLOW_DEF=$(FLOW_DIR)/spares.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/spares.tcl)
+	@cat $(REPORTS)/spares.txt
 
 # ---- Clock tree ---------------------------------------------------------------
 cts: $(FLOW_DIR)/cts.odb
 
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb FORCE
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/spares.odb FORCE
 	$(call stage,cts,$<.sha256 flow/cts.tcl $(ROUTE_FILES),\
 	    FLOW_DEF=$(FLOW_DIR)/cts.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/cts.tcl)
 	@cat $(REPORTS)/cts_slack.txt
@@ -160,10 +172,18 @@ $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/cts.odb FORCE
 	    FLOW_DEF=$(FLOW_DIR)/groute.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/global_route.tcl)
 	@cat $(REPORTS)/groute_slack.txt
 
+# ---- Decoupling capacitance ----------------------------------------------------
+decap: $(FLOW_DIR)/decap.odb
+
+$(FLOW_DIR)/decap.odb: $(FLOW_DIR)/groute.odb FORCE
+	$(call stage,decap,$<.sha256 flow/decap.tcl $(ROUTE_FILES),\
+	    FLOW_DEF=$(FLOW_DIR)/decap.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/decap.tcl)
+	@cat $(REPORTS)/decap.txt
+
 # ---- Detailed route -----------------------------------------------------------
 route: $(FLOW_DIR)/route.odb
 
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/groute.odb FORCE
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/decap.odb FORCE
 	$(call stage,route,$<.sha256 flow/detail_route.tcl $(ROUTE_FILES),\
 	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/detail_route.tcl)
 	@cat $(REPORTS)/route.txt
@@ -309,7 +329,7 @@ check-timing-model-bad: $(MODEL_CHECK)/netlist_slow.tsv
 
 # ---- Area by class ------------------------------------------------------------
 # Cell area of the routed layout by class and by the stage that added it, against the synthesized netlist.
-AREA_STAGES   := place=$(FLOW_DIR)/placed.def cts=$(FLOW_DIR)/cts.def groute=$(FLOW_DIR)/groute.def \
+AREA_STAGES   := place=$(FLOW_DIR)/placed.def spares=$(FLOW_DIR)/spares.def cts=$(FLOW_DIR)/cts.def groute=$(FLOW_DIR)/groute.def \
                  route=$(FLOW_DIR)/filled.def
 
 area-classes: $(FLOW_DIR)/final.odb
@@ -369,6 +389,7 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory macro-test-bad || failed=1; \
 	$(MAKE) --no-print-directory tester-sim || failed=1; \
 	$(MAKE) --no-print-directory check-lef check-timing-model || failed=1; \
+	$(MAKE) --no-print-directory spare-report decap-report || failed=1; \
 	exit $$failed
 
 signoff-timing: $(FLOW_DIR)/final.gds
@@ -532,6 +553,8 @@ include tb/macro/macro.mk
 include tb/bench.mk
 include tb/tester/tester.mk
 include tests/faults/faults.mk
+include tests/spares/spares.mk
+include tests/decap/decap.mk
 
 # ---- Document tables ----------------------------------------------------------
 # The chain table of the test description and the pin table of the integration notes, from the chain file and

@@ -501,7 +501,8 @@ clock.
 12.1 Scan
 ---------
 
-Full scan covers every flip-flop. Eight chains are stitched by placement after
+Full scan covers every functional flip-flop. The spare flip-flops (section
+18) stay outside the chains. Eight chains are stitched by placement after
 the first global placement, balanced to within 2% in length, with no stitch
 net longer than 200 um. A lockup latch (sg13g2_dllrq_1, reset tied high)
 joins every change of functional clock domain. No chain ends on the first
@@ -765,3 +766,182 @@ Every crossing between the three asynchronous clocks is bounded by the
 faster clock's period with the tree delays left out, and has no hold
 relation. rst_n and presetn are bounded by one period of their own clock,
 since their release is resynchronised.
+
+18. Spare cells
+===============
+
+18.1 Group
+----------
+
+Spare cells stand in groups, so that a logic fix after mask release can be
+made in the metal layers alone. The mix of a group covers what a typical late
+fix needs and is listed below. A group takes three rows and 30.72 x 11.34 um,
+with 335.7 um2 of cells.
+
+.. table:: Spare group
+
+   =========  ================  =====  ==========================================
+   Type       Cell              Count  Use
+   =========  ================  =====  ==========================================
+   inv        sg13g2_inv_2      2      inversion, a high level from a tied input
+   nand2      sg13g2_nand2_2    2      gating, decode
+   nor2       sg13g2_nor2_2     2      gating, decode
+   aoi21      sg13g2_a21oi_1    1      and-or term
+   oai21      sg13g2_o21ai_1    1      or-and term
+   mux2       sg13g2_mux2_1     1      select, a hold path
+   xor2       sg13g2_xor2_1     1      compare, parity, polarity
+   buf2       sg13g2_buf_2      1      short repeater, delay
+   buf8       sg13g2_buf_8      1      long wire, high fanout
+   flop       sg13g2_sdfrbpq_1  2      state bit, scan flip-flop with reset
+   gate       sg13g2_slgcp_1    1      clock gate with test enable
+   tie        sg13g2_tielo      5      the group's own ties
+   =========  ================  =====  ==========================================
+
+Every input is tied low by a tie cell of the group, eight loads to a tie at
+most, and every output is open. The spare flip-flops hold RESET_B and CLK low,
+so their outputs are 0. Spare cells are placed FIRM (FIXED in the DEF), and
+the gates and ties are marked dont_touch, so that no later stage uses, moves,
+resizes or removes them. The spare flip-flops carry no dont_touch, because
+the clock tree builder stops on a dont_touch flip-flop. The group ties are
+made after the tie rebuild of the placement stage, which therefore never
+sees them.
+
+18.2 Count and spread
+---------------------
+
+The spares take about 2% of the placed standard-cell area: 2% of 653,494 um2
+at placement gives 39 groups. The core is cut into tiles of 375 um, and each
+tile that holds logic gets groups by its share of the cell area, at least
+one. Within a tile the cells are split by recursive bisection of their area,
+and each group goes to the centre of its part, so that groups stand closer
+where the logic is dense. The minimum of one group in every tile raises the
+count to 51 groups, 1,020 cells and 17,119 um2, which is 2.6% of the placed
+area and 2.45% of the routed logic area.
+
+A group takes the free footprint nearest its target that lies whole on rows
+and 10 um from other groups, outside the zones below. Cells placed there
+before are moved by the legaliser.
+
+.. table:: Zones without spares
+
+   ===============================  ==============================================
+   Zone                             Reason
+   ===============================  ==============================================
+   rows within 50 um of a PF        capture registers of the SRAM read
+   bank's pin edge, over the bank   (section 14.2)
+   and its keep-out
+   channel between PF4 and PF5,     worst spot of the global route
+   60 um beyond both ends
+   ME front end, 250 um into the    ME port registers on their short clock
+   core and 60 um beyond the ME     branch and the hold cells of the ME inputs
+   ports and clk                    (section 17)
+   ===============================  ==============================================
+
+18.3 Reach
+----------
+
+A fix reaches a spare over a detour of twice the distance d from the logic it
+changes, once to the spare's input and once back from its output. At the slow
+corner a drive-2 spare takes about 2.2 ns/pF, and a signal wire has
+0.173 fF/um and 2.07 ohm/um, so the detour adds about
+2 x 0.173 x 2.2 = 0.76 ps for every um of d, plus the wire's own delay of
+2 x 0.5 x 2.07 x 0.173 x d^2 fs. The detour is held to 0.4 ns, about 5% of
+the period, which gives a reach of d = 400 um (0.30 ns for the load and
+0.06 ns for the wire). Every logic cell must have the centre of a group within
+400 um, counted as the Manhattan distance from the cell's centre. A 375 um
+tile leaves at most 375 um from a centred group to its corner.
+
+18.4 Treatment by the checks
+----------------------------
+
+Spares are outside the scan chains, and the chain check lists them apart.
+They stand in the netlist that sign-off compares, with their inputs tied and
+outputs open. make spare-report checks the group count, the mix, the ties and
+the reach on the routed layout, and fails on a layout with a group removed.
+A metal-only fix on the spares follows the procedure of the integration
+notes, section 8.
+
+19. Decoupling capacitance
+==========================
+
+19.1 Switched charge
+--------------------
+
+The charge drawn from the supply in one cycle is Q = P / (V f), at 1.2 V and
+118.8 MHz. The powers below are those of the workload in the sign-off power
+analysis of run release-1. The SRAM macros carry the capacitance of their own
+arrays and are not counted.
+
+.. table:: Charge per cycle
+
+   =======================  ========  =========
+   Group                    Power     Charge
+   =======================  ========  =========
+   block                    28.55 mW  200.3 pC
+   SRAM macros              6.49 mW   45.6 pC
+   logic without the SRAMs  22.06 mW  154.7 pC
+   clock tree               6.93 mW   48.6 pC
+   vote array               4.55 mW   31.9 pC
+   =======================  ========  =========
+
+19.2 Droop allowance
+--------------------
+
+The chip's supply is taken as 1.2 V within 5%, so at least 1.14 V. The static
+drop takes up to 2% (24 mV, section 16), and the slow corner is characterised
+at 1.08 V, which leaves 36 mV for the droop at a clock edge.
+
+19.3 Requirement
+----------------
+
+Within the first nanosecond after the rising edge, the clock tree draws half
+its cycle charge (one edge, 24.3 pC), and the vote array, whose paths fill the
+cycle, its charge at the average rate (3.8 pC). This charge must come from
+capacitance beside the load, since the grid and package cannot deliver it
+within the step. At 36 mV the clock tree needs 675 pF beside its large
+drivers, and the vote array 105 pF in its region. The capacitance of idle
+logic and of the grid is not counted.
+
+19.4 Cells and placement
+------------------------
+
+The kit's decap cells measure as below at 1.2 V, 1 MHz and the typical
+models.
+
+.. table:: Decap cells
+
+   ==============  =========  ===========  ============
+   Cell            Area       Capacitance  Density
+   ==============  =========  ===========  ============
+   sg13g2_decap_8  12.70 um2  35.5 fF      2.79 fF/um2
+   sg13g2_decap_4  7.26 um2   17.9 fF      2.47 fF/um2
+   ==============  =========  ===========  ============
+
+Decap is placed after global routing and before detailed routing, so that
+the router keeps clear of it and rule M1.b holds. The core is cut into bins
+of 84 sites by 10 rows (40.32 x 37.8 um), and each bin fills a share of its
+free sites according to its class. The decap cells are LOCKED, so that the
+fill removals of the ECO stages leave them in place, and the later refills
+are plain fill. Every share leaves at least 40% of the free sites to the
+setup and hold repair of the ECO stages.
+
+.. table:: Decap classes, highest rank first
+
+   =======  =====  ==============================================================
+   Class    Share  Bins
+   =======  =====  ==============================================================
+   keepout  0      capture rows of the PF banks (section 18.2), channel between
+                   PF4 and PF5
+   capped   0.15   capture rows of the WB banks, the ME input hold cells and
+                   the bins around them
+   vote     0.60   bins where the vote array has half the cell area, and two
+                   bins around them
+   clock    0.60   bins of the clock tree's drive-16 cells, and two bins
+                   around them
+   base     0.30   every other bin
+   =======  =====  ==============================================================
+
+make decap-report counts the decap of the routed layout by class, checks it
+against the placing stage and the shares, and compares the droop that the
+placed capacitance implies with the allowance.
+

@@ -11,6 +11,7 @@ import sys
 # New cells by name, first match wins. Buffers of the repair steps share their names between electrical and setup
 # repair, so the stage of origin tells them apart.
 NEW_CELL_CLASSES = [
+    ("spare cells",         r"^spare_\d+_"),
     ("lockups",             r"^scan_lockup_"),
     ("scan repeaters",      r"^scan_repeater_"),
     ("scan outputs",        r"^scan_out_(gate|buffer)_"),
@@ -231,11 +232,17 @@ def main():
     # ---- New cells ---------------------------------------------------------------
     fill_count = 0
     fill_area = 0.0
+    decap_count = 0
+    decap_area = 0.0
     macro_area = 0.0
     for name, master in layout.items():
         kind = masters[master]["class"]
         if kind.startswith("BLOCK"):
             macro_area += area(master)
+            continue
+        if master.startswith("sg13g2_decap_"):
+            decap_count += 1
+            decap_area += area(master)
             continue
         if FILL.match(master) or kind == "CORE SPACER":
             fill_count += 1
@@ -271,6 +278,7 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
     core_cells = sum(area(m) for m in layout.values() if masters[m]["class"] == "CORE")
     print("%-24s %-14s %8d %14.1f %9.1f" % ("layout", args.name, cells, total, 100.0 * growth / synthesis_area))
+    print("decap                    %-14s %8d %14.1f" % ("excluded", decap_count, decap_area))
     print("fill                     %-14s %8d %14.1f" % ("excluded", fill_count, fill_area))
     print("macros                   %-14s %8s %14.1f" % ("", "", macro_area))
     print("utilisation_pct          %.1f (cells of class CORE and macros over the core)"

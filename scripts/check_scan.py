@@ -11,6 +11,10 @@ import sys
 FIRST_STAGE = re.compile(r"(^|\.)stage1_q($|[^A-Za-z0-9_])")
 
 
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
 # ==============================================================================
 # Library and layout
 # ==============================================================================
@@ -282,17 +286,27 @@ def main():
                % (shortest, longest, 100 * spread, 100 * args.balance))
 
     # ---- Coverage ----------------------------------------------------------------
+    # Spare flip-flops are counted apart. They belong in no chain, and one found in a chain fails.
     listed = collections.Counter(m["instance"] for members in chains.values() for m in members if m["kind"] == "flop")
-    scan_flops = {name for name, master in layout.masters.items() if master.startswith("sg13g2_sdf")}
-    plain_flops = sorted(name for name, master in layout.masters.items() if master.startswith("sg13g2_df"))
+    flops = {name: master for name, master in layout.masters.items() if master.startswith(("sg13g2_sdf", "sg13g2_df"))}
+    spares = sorted((name for name in flops if name.startswith("spare_")), key=natural)
+    kept = {name: master for name, master in flops.items() if not name.startswith("spare_")}
+    scan_flops = {name for name, master in kept.items() if master.startswith("sg13g2_sdf")}
+    plain_flops = sorted(name for name, master in kept.items() if master.startswith("sg13g2_df"))
+    chained_spares = [name for name in spares if name in listed]
     missing = sorted(scan_flops - set(listed))
-    unknown = sorted(set(listed) - scan_flops)
+    unknown = sorted(set(listed) - scan_flops - set(spares))
     twice = sorted(name for name, count in listed.items() if count > 1)
-    report("coverage", not (missing or unknown or twice or plain_flops),
+    report("coverage", not (missing or unknown or twice or plain_flops or chained_spares),
            "%d scan flip-flops, %d left out, %d not scan cells, %d listed twice, %d without scan"
            % (len(scan_flops), len(missing), len(unknown), len(twice), len(plain_flops)))
     for name in (missing + unknown + twice + plain_flops)[:10]:
         print("     %s" % name)
+    apart = [name for name in spares if name not in listed]
+    print("     %d spare flip-flops outside the chains%s"
+          % (len(apart), (", first " + " ".join(apart[:4])) if apart else ""))
+    if chained_spares:
+        print("     %d spare flip-flops in a chain: %s" % (len(chained_spares), " ".join(chained_spares[:10])))
 
     # ---- Connections -------------------------------------------------------------
     broken = []

@@ -195,3 +195,17 @@ says    = "FAIL slow: me_prev_valid clk setup_rising"
 needs   = ["build/flow/views/myrtle_vfi.v", "build/flow/views/myrtle_vfi_slow.spef",
            "build/flow/views/myrtle_vfi_typ.spef", "build/flow/views/myrtle_vfi_fast.spef"]
 release = true
+
+[[fault]]
+name    = "spare_group_removed"
+build   = "make fault-spare-group"
+command = "make spare-report BUILT=1"
+says    = "FAIL groups         50 groups, expected 51"
+needs   = ["build/flow/final.def"]
+
+[[fault]]
+name    = "decap_lost_in_refill"
+build   = "make fault-decap-refill"
+command = "make decap-report BUILT=1"
+says    = "FAIL  decap kept    10 missing, 0 added, 0 moved"
+needs   = ["build/flow/final.def", "build/flow/decap.def", "build/flow/reports/decap_bins.tsv"]

@@ -27,7 +27,7 @@ PINS 21 ;
 - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL ;
 - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL ;
 END PINS
-COMPONENTS 39 ;
+COMPONENTS 43 ;
 - u_clk_mux_core.u_mux sg13g2_mux2_1 + PLACED ( 60000 500000 ) N ;
 - u_clk_mux_apb.u_mux sg13g2_mux2_1 + PLACED ( 60000 560000 ) N ;
 - clkbuf_core sg13g2_buf_4 + PLACED ( 80000 400000 ) N ;
@@ -67,8 +67,12 @@ COMPONENTS 39 ;
 - scan_out_gate_5 sg13g2_and2_1 + PLACED ( 1100000 960000 ) N ;
 - scan_out_gate_6 sg13g2_and2_1 + PLACED ( 1120000 960000 ) N ;
 - scan_out_gate_7 sg13g2_and2_1 + PLACED ( 1140000 960000 ) N ;
+- spare_0_flop_0 sg13g2_sdfrbpq_1 + FIXED ( 1200000 400000 ) N ;
+- spare_0_flop_1 sg13g2_sdfrbpq_1 + FIXED ( 1200000 403780 ) FS ;
+- spare_0_tie_0 sg13g2_tielo + FIXED ( 1216800 400000 ) N ;
+- spare_0_tie_1 sg13g2_tielo + FIXED ( 1216800 403780 ) FS ;
 END COMPONENTS
-NETS 53 ;
+NETS 55 ;
 - clk ( PIN clk ) ( u_clk_mux_core.u_mux A0 ) ;
 - pclk ( PIN pclk ) ( u_clk_mux_apb.u_mux A0 ) ;
 - tck ( PIN tck ) ( u_clk_mux_core.u_mux A1 ) ( u_clk_mux_apb.u_mux A1 ) ( tck_inv A ) ( u_tap.ir_q\[0\] CLK ) ( u_tap.ir_q\[1\] CLK ) ;
@@ -122,5 +126,7 @@ NETS 53 ;
 - q_7_0 ( u_tap.ir_q\[0\] Q ) ( u_tap.ir_q\[1\] SCD ) ;
 - q_7_1 ( u_tap.ir_q\[1\] Q ) ( u_tap.tdo_q SCD ) ;
 - q_7_2 ( u_tap.tdo_q Q ) ( scan_out_gate_7 A ) ;
+- spare_0_low_0 ( spare_0_tie_0 L_LO ) ( spare_0_flop_0 CLK ) ( spare_0_flop_0 D ) ( spare_0_flop_0 RESET_B ) ( spare_0_flop_0 SCD ) ( spare_0_flop_0 SCE ) ;
+- spare_0_low_1 ( spare_0_tie_1 L_LO ) ( spare_0_flop_1 CLK ) ( spare_0_flop_1 D ) ( spare_0_flop_1 RESET_B ) ( spare_0_flop_1 SCD ) ( spare_0_flop_1 SCE ) ;
 END NETS
 END DESIGN
