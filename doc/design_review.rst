@@ -92,3 +92,37 @@ running anything. The results are listed below.
                    applied to the last rows of the previous        stage; the blank rows keep fields out of one    between fields)
                    field still being voted.                        period (spec 8.5).
    ====  ========  ==============================================  ==============================================  =====================================
+
+1.3 Review of the release 1.1 plan
+----------------------------------
+
+The plan for spare cells, decoupling capacitance and a metal-only ECO was
+checked against the requirements, the released flow and the sign-off
+command's documentation before any of it was built. The results are listed
+below.
+
+.. table:: Release 1.1 review
+
+   ====  ========  ==============================================  ==============================================  =====================================
+   Id    Severity  Failing case                                    Fix                                             Covered by
+   ====  ========  ==============================================  ==============================================  =====================================
+   R1    high      Decap cells are spacers, and the ECO stages'    Decap is placed LOCKED before detailed route,   decap-report (decap kept against the
+                   remove_fillers deletes every unlocked spacer    the refills stay plain fill, and decap is       placing stage), fault
+                   before the refill, so the final layout would    counted from the final DEF (spec 19.4).         decap_lost_in_refill
+                   hold no decap while the report claimed it.
+   R2    high      Spare flip-flops with a tied clock stop the     Spares are created in a stage of their own      CI flow through placement (check_setup
+                   scan stitch's clock tracer and fail the         after detailed placement, so the stitch and     on placed.def), scan-check coverage
+                   placement stage's unconstrained-endpoint        the placement checks never see them, and the    listing the spare flip-flops
+                   check.                                          spare flip-flops carry no dont_touch.
+   R3    high      dont_touch spares collide with the tie          Spares get ties of their own after the tie      spare-report (ties, tie fanout,
+                   rebuild, which destroys and remakes tie nets    rebuild, and FIRM placement (spec 18.1).        fixed)
+                   and marks the new ties dont_touch.
+   R4    high      A home-made compare of the base layers would    No ECO stage is built before a real change;     integration notes, section 8
+                   duplicate the sign-off command's frozen check   the procedure uses the frozen check with the
+                   and miss the nets that the router moves.        release's layout as its start.
+   R5    medium    Spares and decap in the capture rows of the PF  Zones without spares or decap, capped decap     spare-report (reach), decap-report
+                   banks, at the mouth of the channel between PF4  where hold and repair cells go, and the droop   (keepout, shares, droop)
+                   and PF5, or dense at the clock root take the    that the placed decap implies is reported
+                   sites that capture registers, ME hold cells     (spec 18.2, 19.4).
+                   and setup repair need.
+   ====  ========  ==============================================  ==============================================  =====================================

@@ -9,7 +9,8 @@ Myrtle-VFI test description
 1. Scan design
 ==============
 
-Every flip-flop of Myrtle-VFI is a scan flip-flop. After the floorplan each
+Every functional flip-flop of Myrtle-VFI is a scan flip-flop, and the spare
+flip-flops (section 5.1) stay outside the chains. After the floorplan each
 flip-flop is replaced by its scan twin of the same drive, with its scan enable
 (SCE) on the scan_en port, and after the first global placement the flip-flops
 are stitched into eight chains in the order of their placement. The clock
@@ -157,6 +158,48 @@ Leaving test_mode with a reset released would switch a register tree from tck
 to its functional clock in mid-cycle and hand the reset wrappers a reset that
 the synchronisers have not seen.
 
+5.1 ATPG of the logic
+---------------------
+
+No stuck-at pattern set and no fault-coverage figure are delivered for the
+standard-cell logic. The scan patterns of the hand-off are the chain flush
+and the macro test (section 11), and the only stuck-at faults they count lie
+on the macro pins (section 9.3). The chip team generates the logic patterns
+by ATPG on the routed netlist, from the inputs listed below.
+
+.. table:: Inputs to ATPG
+
+   ==============  ============================================================
+   Input           Source
+   ==============  ============================================================
+   netlist         routed netlist of the hand-off views (Myrtle-VFI
+                   integration notes, section 1), with the kit's cell models
+   chain order     patterns/scan_chains.tsv, one line an element with its
+                   chain, position from scan_in, kind, domain and edge
+                   (section 3)
+   lockup latches  elements of kind lockup, sg13g2_dllrq_1 cells open while
+                   the clock of the flip-flop before them is low (section 4)
+   test setup      port levels of section 2, steps 1 to 5 of section 5
+   ==============  ============================================================
+
+In the test setup test_mode is held at 1, clk and pclk at 0, and rst_n,
+presetn and jtag_trst_n at 1, so the reset wrappers pass inactive resets
+straight to the registers. tck is the shift and capture clock, and scan_en
+is 1 while shifting and 0 for the capture cycle. While scan_en is high the
+clock gates pass tck to every gated register, and every macro enable is
+gated low (Myrtle-VFI block specification, section 12.1), so shifting never
+reads or writes a macro. The falling-edge TDO register ends one chain and
+adds no shift cycle. Patterns for the tester take the timing set of
+section 11.1.
+
+The spare cells that release 1.1 adds (instances spare_*) are not in the
+chains. Every spare input is tied low by a tie cell of its own group and
+every spare output is unconnected, so no pattern can observe a spare. The
+spare flip-flops (spare_<g>_flop_<k>, sg13g2_sdfrbpq_1) are scan flip-flops
+outside every chain, and the ATPG model must either leave them out or keep
+them with their inputs tied, never as scan cells. Faults on the spares are
+untestable and are best left out of the fault list.
+
 6. Synchronisers
 ================
 
@@ -261,7 +304,8 @@ case whose chains reach scan_out without the gate.
    ==============  ============================================================
    chains          exactly eight chains
    balance         (longest - shortest) / longest at most 2%
-   coverage        every scan flip-flop in exactly one chain, no plain flip-flop
+   coverage        every scan flip-flop in exactly one chain, no plain flip-flop,
+                   spare flip-flops (spare_*) in no chain and listed apart
    connections     scan_in[k], each element and scan_out[k] joined in order,
                    through buffers only, and the chain end reaching
                    scan_out[k] through an AND gate whose other input is

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_notes.rst : release 1.0 of the block
+.. release_notes_1.0.rst : release 1.0 of the block
 .. ===========================================================================
 
 ==================================
@@ -16,8 +16,13 @@ release-1). It rebuilt synthesis, layout, views and tester patterns, and the
 sign-off command gave SIGNOFF PASS with its release bars, signoff/pending
 empty, the committed views and patterns equal to the rebuilt ones, and the
 run's figures within 2% of the recorded ones. Every one of the project's
-own checks in the same target passed. The record of the run is
-runs/release-1.rst.
+own checks in the same target passed. The run is recorded as run release-1
+in the runs folder.
+
+Release 1.0 is rebuilt by checking out commit ab8ce6d and running the same
+command with an empty build folder. Release 1.1 (Myrtle-VFI release 1.1)
+adds spare cells and decoupling capacitance to the layout and replaces it
+for new work.
 
 2. Views
 ========
