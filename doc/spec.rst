@@ -709,8 +709,10 @@ The tree is built with the targets below, all at the slow corner.
 Each test_mode clock mux is placed beside its functional clock port, so that
 the functional clock does not cross the die before the tree begins, and tck
 takes the long way, which only the scan modes see. The tree is built to a
-latency plan: 2.0 ns for the core registers, 1.65 ns for the ME port
-registers and 1.6 ns for every SRAM clock pin.
+latency plan: 1.9 ns for the core registers, 1.5 ns for the ME port
+registers and 1.5 ns for every SRAM clock pin. The built tree comes out
+0.1 to 0.25 ns above the plan, more so since the spare groups (section 18)
+stand among its buffers, so the plan lies below the targets by that much.
 
 The ME port registers hang on a short branch near the clock port because
 their budget counts from the clock pin. Clocking the SRAMs early relieves the

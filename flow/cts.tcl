@@ -152,9 +152,10 @@ detailed_placement
 # ==============================================================================
 
 # ---- Latency plan -------------------------------------------------------------
-# The tree aims at a mean of 2.0 ns. The ME port registers count their budget from the clock pin, so their branch
-# aims at 1.65 ns. SRAM clock pins, BIST clocks included, aim 0.4 ns ahead of the tree for the macros' long hold
-# times. The pin latencies are removed once the tree is built.
+# The tree aims at a mean of 1.9 ns. The ME port registers count their budget from the clock pin, so their branch
+# aims at 1.5 ns. SRAM clock pins, BIST clocks included, aim 0.4 ns ahead of the tree for the macros' long hold
+# times. The pin latencies are removed once the tree is built. The tree comes out 0.1 to 0.25 ns above the plan
+# where the spare groups stand in its way, so the plan sits below the targets by that much.
 set me_pins {}
 foreach pin [get_fanout -from [get_ports -filter "direction == input" me_*] -endpoints_only] {
     if {[get_property $pin is_port]} continue
@@ -167,9 +168,9 @@ foreach cell [get_fanin -to [get_ports -filter "direction == output" me_*] -star
 }
 set me_pins   [get_pins [lsort -unique $me_pins]]
 set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_*"] -filter "name =~ *CLK"]
-set_clock_latency 2.0 [get_clocks clk]
-set_clock_latency -clock clk 1.65 $me_pins
-set_clock_latency -clock clk 1.6 $sram_pins
+set_clock_latency 1.9 [get_clocks clk]
+set_clock_latency -clock clk 1.5 $me_pins
+set_clock_latency -clock clk 1.5 $sram_pins
 
 clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
 report_cts -out_file $reports/cts.txt
