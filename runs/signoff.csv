@@ -1,15 +1,15 @@
 name,figure,value
 myrtle_vfi,bench_field_cycles,498741
-myrtle_vfi,cell_area_um2,703853
+myrtle_vfi,cell_area_um2,717290
 myrtle_vfi,core_area_um2,5.04231e+06
 myrtle_vfi,die_area_um2,5.11734e+06
 myrtle_vfi,excepted_endpoints,714
 myrtle_vfi,exceptions,27
-myrtle_vfi,hold_slack_ns,0.051167
+myrtle_vfi,hold_slack_ns,0.031135
 myrtle_vfi,max_delays_ns,78.417
 myrtle_vfi,period_ns,8.417
-myrtle_vfi,power_mw,28.5547
-myrtle_vfi,setup_slack_ns,0.202065
+myrtle_vfi,power_mw,27.9729
+myrtle_vfi,setup_slack_ns,0.328416
 myrtle_vfi,synth_cells,30740
 myrtle_vfi,timed_endpoints,71586
-myrtle_vfi,wire_length_um,4.08363e+06
+myrtle_vfi,wire_length_um,4.10218e+06
