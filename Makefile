@@ -302,12 +302,13 @@ check-lef-bad:
 MODEL_SLEW   := 0.174
 MODEL_LOAD   := 0.020
 MODEL_OTHER  := 2.507
+MODEL_FAST   := 0.0186
 MODEL_CHECK  := $(FLOW_DIR)/model_check
 MODEL_TABLES := $(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK)/netlist_$(corner).tsv)
 
 $(MODEL_CHECK)/netlist_%.tsv: $(VIEWS_DIR)/$(TOP)_%.spef scripts/check_timing_model.tcl
 	@mkdir -p $(MODEL_CHECK) $(LOGS)
-	CHECK_CORNER=$* CHECK_SLEW=$(MODEL_SLEW) CHECK_OTHER_SLEW=$(MODEL_OTHER) CHECK_LOAD=$(MODEL_LOAD) CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	CHECK_CORNER=$* CHECK_SLEW=$(MODEL_SLEW) CHECK_OTHER_SLEW=$(MODEL_OTHER) CHECK_HOLD_OTHER_SLEW=$(MODEL_FAST) CHECK_LOAD=$(MODEL_LOAD) CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v \
 	    CHECK_SPEF=$< CHECK_OUT=$@.part $(PNR_RUN) scripts/check_timing_model.tcl \
 	    > $(LOGS)/check_timing_model_$*.log 2>&1 || { tail -n 20 $(LOGS)/check_timing_model_$*.log; exit 1; }
 	mv $@.part $@

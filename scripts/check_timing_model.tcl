@@ -7,6 +7,7 @@ source flow/setup.tcl
 set corner  $::env(CHECK_CORNER)
 set slew    $::env(CHECK_SLEW)
 set other   $::env(CHECK_OTHER_SLEW)
+set fastest $::env(CHECK_HOLD_OTHER_SLEW)
 set load    $::env(CHECK_LOAD)
 
 # ---- Corner libraries ---------------------------------------------------------
@@ -55,8 +56,9 @@ foreach port [get_ports *] {
 }
 set_input_transition $slew [all_inputs]
 
-# The model builder times each input with every other data input at the largest slew of its tables, and gates that
-# several inputs share pass that slew on. The reference takes the same context, one input at a time.
+# The model builder times each input's setup with every other data input at the largest slew of its tables, and its
+# hold with them at the smallest, since gates that several inputs share pass that slew on. The reference takes the
+# same context, one input at a time.
 set_input_transition $other $inputs
 set_load $load $outputs
 
@@ -71,7 +73,7 @@ foreach port [get_ports *] {
 # The input is launched at the clock's rising edge at time zero. Setup is the capture edge less the slack, and hold
 # the negated capture edge less the slack, with the hold edge one period before the setup edge. The model keeps the
 # derates in these checks.
-proc check_inputs {clock} {
+proc check_inputs {clock role_kept other} {
     set period [expr {[$clock period] * 1e9}]
     lassign [lmap time [$clock waveform] { expr {$time * 1e9} }] rise_time fall_time
     if {$rise_time != 0.0} { error "[get_full_name $clock] does not rise at time zero" }
@@ -81,6 +83,7 @@ proc check_inputs {clock} {
             set setup_edge [expr {$edge eq "rise" ? $period : $fall_time}]
             foreach data {rise fall} {
                 foreach {check role capture} [list max setup $setup_edge min hold [expr {$setup_edge - $period}]] {
+                    if {$role ne $role_kept} continue
                     set ends [find_timing_paths -${data}_from $port -${edge}_to $clock -path_delay $check \
                                   -group_path_count 1 -endpoint_path_count 1]
                     foreach end $ends {
@@ -93,7 +96,7 @@ proc check_inputs {clock} {
                 }
             }
         }
-        set_input_transition $::other $port
+        set_input_transition $other $port
     }
 }
 
@@ -122,11 +125,15 @@ proc check_outputs {clock} {
 
 # ---- One clock at a time ------------------------------------------------------
 # Each set_input_delay and set_output_delay below replaces the delays of every other clock on its ports.
-foreach clock [all_clocks] {
-    set_input_delay 0 -clock $clock $inputs
-    set_output_delay 0 -clock $clock $outputs
-    check_inputs $clock
+foreach {role context} [list setup $other hold $fastest] {
+    set_input_transition $context $inputs
+    foreach clock [all_clocks] {
+        set_input_delay 0 -clock $clock $inputs
+        set_output_delay 0 -clock $clock $outputs
+        check_inputs $clock $role $context
+    }
 }
+set_input_transition $other $inputs
 
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late  1.0 -cell_delay
