@@ -818,7 +818,7 @@ one. Within a tile the cells are split by recursive bisection of their area,
 and each group goes to the centre of its part, so that groups stand closer
 where the logic is dense. The minimum of one group in every tile raises the
 count to 51 groups, 1,020 cells and 17,119 um2, which is 2.6% of the placed
-area and 2.45% of the routed logic area.
+area and 2.44% of the routed logic area (run release-3).
 
 A group takes the free footprint nearest its target that lies whole on rows
 and 10 um from other groups, outside the zones below. Cells placed there

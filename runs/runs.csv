@@ -13,3 +13,7 @@ area-5,899c601,sign-off timing,-0.064,-0.100,+0.024,0,0,697292,55.6,area-0 with 
 signoff-2,72cd7d1,sign-off,+0.202,0.000,+0.051,0,0,703853,55.7,whole sign-off run; checksums equal to clean builds (repeat-1): SIGNOFF PASS in every mode and corner with the goals; scan chain and shift; clock; four-state; MBIST and macro tests of the routed netlist all pass
 repeat-1,72cd7d1,repeat build,,,,,,703853,55.7,two clean builds side by side gave the same synthesis netlist; final DEF; routed netlist and GDS as signoff-2
 release-1,ab8ce6d,sign-off (release),+0.202,0.000,+0.051,0,0,703853,55.7,make signoff --release from a clean checkout and empty build: SIGNOFF PASS with release bars; rebuilt 23 of 23; faults 9 of 9; record 16 of 16; every own check passes; checksums equal to signoff-2
+signoff-3,1fa4354,sign-off,+0.100,0.000,+0.030,0,0,716928,56.0,spares and decap in the layout; whole sign-off with the extra DRC rules passed 30 checks but the clock fault's clean run failed at the tree stage (ME branch 1.905 ns); tree plan lowered to 1.9/1.5/1.5 ns in e373894 (setup +0.328; hold +0.031; record renewed by a partial run)
+release-2,9202aee,sign-off (release),+0.328,0.000,+0.031,0,0,717290,56.0,make signoff --release from a clean checkout: SIGNOFF FAIL; 31 passed; faults 10 of 11 (timing_model_arc_scaled: the timing model check failed clean on five APB hold arcs up to 2.36 of the limit); every other own check passes; checksums equal to the main build
+drc-1,86a6125,sign-off DRC,,,,,0,,,signoff --only drc on the release 1.1 GDS (e69310e7) with the kit's extra rules: 3 of 3 passed in 4392 s
+release-3,86a6125,sign-off (release),+0.328,0.000,+0.031,0,0,717290,56.0,make signoff --release from a clean checkout and empty build: SIGNOFF PASS with release bars; rebuilt 23 of 23; faults 11 of 11; record 16 of 16; every own check passes incl. spare and decap reports; checksums equal to release-2 and the main build
