@@ -536,8 +536,8 @@ listed with their proofs in the Myrtle-VFI test description, section 9.
 ----------
 
 MBIST runs March C- on one macro port at a time through the macro's BIST
-pins, at core speed. It is started and read over the TAP (doc/interface.rst,
-section 4).
+pins, at core speed. It is started and read over the TAP (Myrtle-VFI
+interface, section 4).
 
 .. table:: March C- elements, on a background of all zeros
 
