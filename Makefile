@@ -456,7 +456,8 @@ repeat-check-bad:
 	@echo "repeat-check-bad: the comparison failed as it must"
 
 # The ten worst setup endpoints (func, slow) and hold endpoints (func, scan_shift, scan_capture, fast) of the routed
-# layout on the whole sign-off run's extraction, as tables for the run record (generated file, committed).
+# layout on the whole sign-off run's extraction, as tables for the run record (generated file, committed). An
+# extraction older than the layout is refused, because it belongs to an earlier layout.
 .PHONY: worst-paths
 WORST_PATHS  := doc/generated/worst_paths.rst
 SIGNOFF_SPEF := build/signoff_full/parasitics
@@ -471,6 +472,8 @@ worst-paths:
 	        scan_shift:fast:hold:fast_1p32V_m40C scan_capture:fast:hold:fast_1p32V_m40C; do \
 	    IFS=: read mode corner check spef <<< "$$item"; \
 	    test -f $(SIGNOFF_SPEF)/$$spef.spef || { echo "worst-paths: $(SIGNOFF_SPEF)/$$spef.spef not found"; exit 1; }; \
+	    test $(SIGNOFF_SPEF)/$$spef.spef -nt $(FLOW_DIR)/final.def \
+	        || { echo "worst-paths: $(SIGNOFF_SPEF)/$$spef.spef is older than $(FLOW_DIR)/final.def"; exit 1; }; \
 	    PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_CHECK=$$check PATHS_DEF=$(FLOW_DIR)/final.def \
 	        PATHS_SPEF=$(SIGNOFF_SPEF)/$$spef.spef PATHS_OUT=$(LOGS)/worst_$${mode}_$${check}.rst \
 	        $(OPENROAD) scripts/worst_paths.tcl > $(LOGS)/worst_$${mode}_$${check}.log 2>&1 \

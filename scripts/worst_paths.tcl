@@ -15,10 +15,13 @@ set count    10
 foreach file [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] { read_liberty $file }
 foreach file $lef_files { read_lef $file }
 read_def $::env(PATHS_DEF)
+
+# The port delays count from the register nearest the mean clock arrival, and the SDC picks that register when it
+# is read. The extraction goes in first, as in sign-off, or the pick rests on unloaded wires.
+read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(PATHS_SPEF)
 
 # ---- Classes ------------------------------------------------------------------
 proc master_of {pin} {
