@@ -141,7 +141,7 @@ timing-modes: $(FLOW_DIR)/placed.odb
 # The stages after placement repair and time both corners, and read the layout tool's own options from the hooks.
 ROUTE_FILES  := $(STAGE_FILES) $(PNR_HOOKS)
 
-.PHONY: spares cts groute decap route fill eco final gds views area-classes clock-report layout-picture doc-layout signoff \
+.PHONY: spares cts groute decap route fill eco metal-fill final gds views area-classes clock-report layout-picture doc-layout signoff \
         signoff-timing
 
 # ---- Spare cells ----------------------------------------------------------------
@@ -221,11 +221,21 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_setup.odb FORCE
 	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/eco.tcl)
 	@cat $(REPORTS)/eco.txt
 
+# ---- Metal fill ---------------------------------------------------------------
+# Metal1 to TopMetal1 fill after the last routing stage, so that the final database, its DEF and the routing
+# checks hold it. Activ and GatPoly fill are added at the GDS step.
+metal-fill: $(FLOW_DIR)/metal_fill.odb
+
+$(FLOW_DIR)/metal_fill.odb: $(FLOW_DIR)/eco.odb FORCE
+	$(call stage,metal_fill,$<.sha256 flow/metal_fill.tcl flow/fill_rules.json flow/fill_rules_rows.json $(ROUTE_FILES),\
+	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/metal_fill.tcl)
+	@cat $(REPORTS)/metal_fill.txt
+
 # ---- Final views --------------------------------------------------------------
 # final.odb with its DEF, netlists and SPEF beside it.
 final: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb FORCE
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/metal_fill.odb FORCE
 	$(call stage,final,$<.sha256 flow/final.tcl $(ROUTE_FILES),\
 	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/final.tcl)
 	@cat $(REPORTS)/final_slack.txt
@@ -391,6 +401,7 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory tester-sim || failed=1; \
 	$(MAKE) --no-print-directory check-lef check-timing-model || failed=1; \
 	$(MAKE) --no-print-directory spare-report decap-report || failed=1; \
+	$(MAKE) --no-print-directory fill-layers density-table fill-timing || failed=1; \
 	exit $$failed
 
 signoff-timing: $(FLOW_DIR)/final.gds
@@ -559,6 +570,8 @@ include tb/tester/tester.mk
 include tests/faults/faults.mk
 include tests/spares/spares.mk
 include tests/decap/decap.mk
+include tests/fill/fill.mk
+include tests/fill_timing/fill_timing.mk
 
 # ---- Document tables ----------------------------------------------------------
 # The chain table of the test description and the pin table of the integration notes, from the chain file and

@@ -60,6 +60,15 @@ for index in list(layout.each_cell_bottom_up()):
     if cell is not None and cell.name not in used and cell.parent_cells() == 0 and cell.cell_index() != top_cell.cell_index():
         layout.delete_cell_rec(index)
 
+# ---- Metal fill ---------------------------------------------------------------
+# The DEF reader puts the database's metal fill into a cell of its own; its shapes go flat into the top cell.
+fill_cell = layout.cell(f"{top}_DEF_FILL")
+if fill_cell is not None:
+    for instance in list(top_cell.each_inst()):
+        if instance.cell_index == fill_cell.cell_index():
+            instance.flatten()
+    layout.delete_cell(fill_cell.cell_index())
+
 # ---- Pins ---------------------------------------------------------------------
 # Every port of the DEF must come through as a labelled pin shape in the top cell.
 ports = set()
@@ -85,6 +94,69 @@ supplies = {"VDD", "VSS"}
 missing = sorted(ports - labels - supplies)
 if missing:
     sys.exit(f"gds: {len(missing)} ports have no label, first {missing[:5]}")
+
+# ---- Activ and GatPoly fill ---------------------------------------------------
+# Front-end fill goes only where no cell stands: each instance's drawn extent, wells included, grown by the largest
+# of the fill spacings to Activ, GatPoly, Cont and NWell (1.1 um) and a little more, and the die less a space to the
+# outline. The free area is cut into 5 um tiles from the die's corner. Three tiles in four hold a 4.4 um Activ
+# square, 0.6 um from the next; the fourth, at odd column and odd row, a 3.4 um GatPoly square, 1.1 um from the
+# Activ around it. Activ, short of its global minimum, gets the larger share; GatPoly meets its own without fill.
+# The shapes go flat into the top cell on the fill datatype.
+FILL_DATATYPE = 22
+OUTLINE_SPACE = 5.0
+CELL_SPACE = 1.2
+TILE = 5.0
+ACTIV_BOX = (0.3, 0.3, 4.7, 4.7)
+GATPOLY_BOX = (0.8, 0.8, 4.2, 4.2)
+
+
+def um(value):
+    return int(round(value / layout.dbu))
+
+
+outline = layout.find_layer(db.LayerInfo(189, 4))
+die = db.Region(top_cell.shapes(outline)).bbox() if outline is not None else db.Box()
+if die.empty():
+    sys.exit("gds: no die outline in the top cell")
+front_end = [layout.find_layer(db.LayerInfo(number, 0)) for number in (1, 5, 6, 14, 31)]
+front_end = [index for index in front_end if index is not None]
+device_cells = {index for index in layout.each_cell_bottom_up()
+                if any(not layout.cell(index).bbox(layer).empty() for layer in front_end)}
+taken = db.Region()
+for instance in top_cell.each_inst():
+    if instance.cell_index in device_cells:
+        taken.insert(instance.bbox())
+taken.merge()
+free = db.Region(die.enlarged(-um(OUTLINE_SPACE), -um(OUTLINE_SPACE))) - taken.sized(um(CELL_SPACE))
+
+tile = um(TILE)
+columns = (die.width() - 2 * um(OUTLINE_SPACE)) // tile
+rows = (die.height() - 2 * um(OUTLINE_SPACE)) // tile
+x0, y0 = die.left + um(OUTLINE_SPACE), die.bottom + um(OUTLINE_SPACE)
+tiles = db.Region()
+tiles.merged_semantics = False
+for j in range(rows):
+    for i in range(columns):
+        tiles.insert(db.Box(x0 + i * tile, y0 + j * tile, x0 + (i + 1) * tile, y0 + (j + 1) * tile))
+tiles = tiles.inside(free)
+
+pieces = {"Activ": (1, ACTIV_BOX), "GatPoly": (5, GATPOLY_BOX)}
+fill_area = {name: 0.0 for name in pieces}
+fill_count = {name: 0 for name in pieces}
+for polygon in tiles.each():
+    corner = polygon.bbox().p1
+    odd = ((corner.x - x0) // tile) % 2 == 1 and ((corner.y - y0) // tile) % 2 == 1
+    name = "GatPoly" if odd else "Activ"
+    number, box = pieces[name]
+    piece = db.Box(um(box[0]), um(box[1]), um(box[2]), um(box[3])).moved(corner.x, corner.y)
+    top_cell.shapes(layout.layer(number, FILL_DATATYPE)).insert(piece)
+    fill_area[name] += piece.area() * layout.dbu ** 2
+    fill_count[name] += 1
+die_area = die.area() * layout.dbu ** 2
+print(f"gds: free area {free.area() * layout.dbu ** 2:.0f} um2, {tiles.count()} fill tiles")
+for name in pieces:
+    print(f"gds: {name} fill {fill_count[name]} shapes, {fill_area[name]:.0f} um2, "
+          f"{100 * fill_area[name] / die_area:.2f}% of the die")
 
 # No time stamps, so that the same DEF always gives the same file.
 save = db.SaveLayoutOptions()

@@ -20,6 +20,7 @@ steps=(
     scan-sim-bad
     equiv
     equiv-bad
+    fill-layers-bad
     signoff-early
 )
 
