@@ -37,3 +37,11 @@ fill-layers-bad:
 	    { cat $(FILL_BAD)/bad.log; echo "fill-layers-bad: the planted shapes were not both reported"; exit 1; }
 	@grep -E '^(FAIL|CHECK_FILL_LAYERS)' $(FILL_BAD)/bad.log | sed 's/^/bad: /'
 	@echo "fill-layers-bad: the check failed as it must"
+
+# ---- Pictures -----------------------------------------------------------------
+# The committed pictures of the fill (generated files) from the routed GDS
+.PHONY: doc-fill-pictures
+doc-fill-pictures: $(call built,$(FLOW_DIR)/final.gds)
+	$(PYTHON_EXE) scripts/fill_picture.py $(FLOW_DIR)/final.gds $(REPORTS)/fill_die.png $(REPORTS)/fill_detail.png
+	convert $(REPORTS)/fill_die.png -colors 64 doc/fill_die.png
+	convert $(REPORTS)/fill_detail.png -colors 64 doc/fill_detail.png
