@@ -126,3 +126,41 @@ below.
                    sites that capture registers, ME hold cells     (spec 18.2, 19.4).
                    and setup repair need.
    ====  ========  ==============================================  ==============================================  =====================================
+
+1.4 Review of the release 1.2 plan
+----------------------------------
+
+The plan for fill, density rules and timing with fill was checked against
+the requirements, the released flow, the kit's rules and the sign-off
+command's documentation before any of it was built. The results are listed
+below.
+
+.. table:: Release 1.2 review
+
+   ====  ========  ==============================================  ==============================================  =====================================
+   Id    Severity  Failing case                                    Fix                                             Covered by
+   ====  ========  ==============================================  ==============================================  =====================================
+   D1    high      The sign-off extraction builds its context      The documents say that sign-off timing does     fill-timing (50 checks: slack, clock
+                   from nets and never reads fill, so "timing      not see fill. A check on a scratch copy         targets, fill counted), spec 20.5
+                   holds with the fill in" proves nothing, and a   turns the fill into grounded metal, times
+                   slow-corner bound says nothing of hold, since   every mode at both corners with and without
+                   fill also loads the capture clock branches.     it, and limits the worse slack per endpoint;
+                                                                   the spacing comes from it (spec 20.3).
+   D2    high      The ECO stages after the fill stage remove      Metal fill is added after the last routing      metal_fill stage after eco (Makefile),
+                   fillers and reroute, so metal fill already in   stage, just before the final database;          integration notes, section 8
+                   the database shorts to or blocks new wires.     Activ and GatPoly at the GDS step. The ECO
+                                                                   procedure cuts fill back and fills again.
+   D3    high      The density failures are minima: SRAMs are      Minima and maxima of the unfilled layout are    density-table (before and after,
+                   41% of the die with only grid stripes above,    read first, by region; Metal5 and TopMetal1     doc/generated), run density-1
+                   rows carry Metal1 rails alone, the stock        are filled over the SRAMs, rows get a Metal1
+                   Metal1 shape does not fit a row, and a          pass on the row pitch, no GatPoly no-fill
+                   GatPoly no-fill over an SRAM breaks GFil.i.     marker is drawn (spec 20.3).
+   D4    high      No installed script fills TopMetal1 without     The project's own fill covers Activ, GatPoly    fill-layers, fill-layers-bad (CI)
+                   TopMetal2; the stock rules fill TopMetal2 at    and Metal1 to TopMetal1 with a space to the
+                   zero space to the outline, and a TopMetal2      outline; a check finds nothing on TopMetal2
+                   no-fill marker would stop the chip's fill.      and no seal ring or no-fill marker.
+   D5    high      The density setting belongs to a                Density runs under its own configuration,       run density-1, signoff/pending
+                   configuration and pending rows apply by name:   signoff/myrtle_vfi_density.toml, whose name
+                   a TopMetal2 row read by the release run, with   keys its one row; the release configuration
+                   density off, fails it.                          keeps density off.
+   ====  ========  ==============================================  ==============================================  =====================================

@@ -947,3 +947,135 @@ make decap-report counts the decap of the routed layout by class, checks it
 against the placing stage and the shares, and compares the droop that the
 placed capacitance implies with the allowance.
 
+
+20. Fill
+========
+
+From release 1.2 the block is delivered filled inside its outline, so that
+the chip places it whole and the kit's density rules hold over it. The
+chip does not fill over the block again, except on TopMetal2.
+
+20.1 Layers
+-----------
+
+The block fills Activ, GatPoly, Metal1 to Metal5 and TopMetal1. TopMetal2 is
+the chip's layer (section 14.3): the block draws nothing on it, and its GDS
+holds no seal ring and no no-fill marker on any layer, so that the chip's
+own fill covers TopMetal2 over the block. The block cannot meet TopMetal2's
+global minimum of 25% alone; that rule stays open until the chip fills.
+
+20.2 Density rules
+------------------
+
+The kit's rules count drawn and fill shapes together over the block's
+outline, globally and in every 800 x 800 um window stepped by 400 um.
+
+.. table:: Density rules of the kit
+
+   ==========================  ========  ========  ===========  ===========
+   Layer                       Global    Global    Window       Window
+                               minimum   maximum   minimum      maximum
+   ==========================  ========  ========  ===========  ===========
+   Activ                       35%       55%       25%          65%
+   GatPoly                     15%
+   Metal1 to Metal5            35%       60%       25%          75%
+   TopMetal1, TopMetal2        25%       70%
+   ==========================  ========  ========  ===========  ===========
+
+Without fill the layout of release 1.1 misses every global minimum but
+GatPoly's, and the window minimum on Metal2 to Metal5 (the table of section
+20.6). No maximum is broken. The SRAMs, 41% of the die, carry only the grid's
+Metal5 stripes and TopMetal1 straps above their own Metal4, and rows of fill
+and decap cells carry little metal beyond their Metal1 rails, so the fill has
+to raise the minima.
+
+20.3 Metal fill
+---------------
+
+Metal fill is added to the routed database by a stage of its own after the
+last routing stage (the ECO), just before the final database, its DEF and
+netlists are written. The routing checks and the GDS thus see the fill
+against every wire, and no later stage reroutes through it. The shapes are
+rectangles on the fill datatype, laid by the router's fill command on a grid
+of their own pitch, larger shapes first.
+
+.. table:: Metal fill shapes and spacings
+
+   ==========  ==================================  ========  ==========  ========
+   Layer       Shapes (x by y, um)                 To fill   To wires    Outline
+   ==========  ==================================  ========  ==========  ========
+   Metal1      5 x 2 in the rows; 5 x 2, 5 x 1,    1.78;     0.6         5
+               2 x 1 elsewhere                     0.6
+   Metal2      2 x 5, 1 x 5, 1 x 2                 0.6       0.6         5
+   Metal3      5 x 2, 5 x 1, 2 x 1                 0.6       0.6         5
+   Metal4      2 x 5, 1 x 5, 1 x 2                 0.6       0.6         5
+   Metal5      5 x 2, 5 x 1, 2 x 1                 0.6       1.0         5
+   TopMetal1   5 x 10                              3.0       3.0         10
+   ==========  ==================================  ========  ==========  ========
+
+The shapes run along each layer's preferred direction and keep within the
+kit's fill widths (1 to 5 um on Metal1 to Metal5, 5 to 10 um on TopMetal1)
+and spacings (0.42 um to metal and to other fill on Metal1 to Metal5, 3 um on
+TopMetal1).
+
+* Rows. The 2 um Metal1 shape does not fit the 3.78 um row at the fill
+  command's usual pitch, so Metal1 is first laid in a pass of its own on the
+  row pitch, 0.86 um above the row edge, where it clears both rails of fill
+  and decap cells by 0.64 and 0.70 um.
+* SRAMs. Metal1 to Metal4 stay out of the macros, whose abstracts close
+  those layers. Metal5 and TopMetal1 are filled over them between the
+  grid's stripes and straps. No no-fill marker is drawn over a macro.
+* Pins and taps. No fill stands within 5 um of a signal pin, on any layer,
+  nor on TopMetal1 within 25 um of the chip's supply taps (section 16), where
+  TopVia2 lands from above.
+* Clock. No fill stands within 2 um of a clock wire on its own layer, nor
+  within 1 um of it on the layers above and below. Measured with fill as
+  grounded metal (section 20.5), fill at 1 um from every wire added 8.4% to
+  the clock nets, moved the ME branch by 0.12 ns and the SRAM clock lead
+  beyond 0.5 ns; with the clock keep-out the clock nets gain 1.1%.
+* Spacing to signal wires. It is taken from the same measurement: 0.6 um on
+  Metal2 to Metal4, which the window minimum in the vote region needs, and
+  1.0 um elsewhere. A wider spacing (2 um on every net) lowered the setup
+  loss only from 0.21 to 0.16 ns and cost 3 to 4 points of density on
+  Metal2 to Metal5, below the window minimum; the loss of hold came from
+  the clock branches, which the keep-out serves better.
+
+20.4 Front-end fill
+-------------------
+
+Activ and GatPoly fill are added at the GDS step, since the database holds no
+such layer. They go only where no cell stands: each instance's drawn extent,
+wells included, grown by 1.2 um (the kit asks 1.0 to 1.1 um from fill to
+NWell, GatPoly, Cont and Activ), and the die less 5 um at the outline. The
+free area is cut into 5 um tiles from the die's corner. Three tiles in four
+hold a 4.4 um Activ square, 0.6 um from the next; the fourth, at odd column
+and odd row, holds a 3.4 um GatPoly square 1.1 um from the Activ around it.
+Activ, short of its global minimum, takes the larger share; GatPoly meets its
+own without fill. No fill lies over a cell, and none crosses another layer's
+fill.
+
+20.5 Timing with the fill
+-------------------------
+
+The sign-off extraction builds its context from the nets and does not read
+fill, so the sign-off slack of a filled layout equals that of the same
+layout without fill. The fill timing check (``make fill-timing``) makes up
+for it: on a scratch copy of the final DEF it redraws every metal fill shape
+as a wire of a grounded special net, which the extractor counts, extracts
+both copies as the flow extracts a routed layout, and times every mode at
+the slow and fast corners with and without the fill, one corner a session.
+It reports the capacitance that fill adds on the nets of each worst setup
+and hold path and on the clock nets, and the clock tree figures of section
+15, and fails on any negative slack, any missed clock target with or
+without fill, and any input that it cannot read. Its figures for each
+release stand in the release notes.
+
+20.6 Figures
+------------
+
+The fill stage reports the shapes and area per metal layer
+(build/flow/reports/metal_fill.txt), and the GDS step the Activ and GatPoly
+fill. ``make density-table`` gives each layer's density, globally, in its
+lowest and highest window and over the SRAMs, the rows and the rest of the
+die, against the kit's rules; the tables of the layout before and after fill
+stand in the release notes.

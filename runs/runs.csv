@@ -17,3 +17,6 @@ signoff-3,1fa4354,sign-off,+0.100,0.000,+0.030,0,0,716928,56.0,spares and decap 
 release-2,9202aee,sign-off (release),+0.328,0.000,+0.031,0,0,717290,56.0,make signoff --release from a clean checkout: SIGNOFF FAIL; 31 passed; faults 10 of 11 (timing_model_arc_scaled: the timing model check failed clean on five APB hold arcs up to 2.36 of the limit); every other own check passes; checksums equal to the main build
 drc-1,86a6125,sign-off DRC,,,,,0,,,signoff --only drc on the release 1.1 GDS (e69310e7) with the kit's extra rules: 3 of 3 passed in 4392 s
 release-3,86a6125,sign-off (release),+0.328,0.000,+0.031,0,0,717290,56.0,make signoff --release from a clean checkout and empty build: SIGNOFF PASS with release bars; rebuilt 23 of 23; faults 11 of 11; record 16 of 16; every own check passes incl. spare and decap reports; checksums equal to release-2 and the main build
+fill-1,a2b498a,fill development,+0.124,0.000,+0.028,0,0,717290,56.0,density of the 1.1 GDS: 12 rules missed (all minima); six fill variants judged by the density table and the fill timing check; 1 um spacing to every wire took the clock nets +8.4% and scan hold to -0.006 ns with fill; released variant: 0.6/1.0 um to wires and a clock keep-out of 2 um beside and 1 um over and under; every density rule but TM2.c met; timing with fill +0.124 / +0.028 ns; DRC trial on the first variant clean but density; LVS trial on the released one clean
+density-1,a2b498a,sign-off DRC (density configuration),,,,,0,,,signoff --only drc under signoff/myrtle_vfi_density.toml on the 1.2 GDS (8e301a7c): main and extra rules clean; density: TM2.c only (open by its pending row); 4431 s
+release-4,a2b498a,sign-off (release),+0.328,0.000,+0.031,0,0,717290,56.0,make signoff --release from a clean checkout and empty build: SIGNOFF PASS with release bars; rebuilt 23 of 23; faults 11 of 11; record 16 of 16; every own check passes incl. fill layers and density table and fill timing (setup +0.124 and hold +0.028 ns with fill); checksums equal to the main build and a third clean build
