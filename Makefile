@@ -249,25 +249,55 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 	$(call stage,gds,$<.sha256 flow/gds.py,\
 	    $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@)
 
+# ---- Parasitics ---------------------------------------------------------------
+# The final layout is extracted as sign-off extracts it, once as routed and once with its metal fill redrawn as a
+# grounded net, which sign-off's own extraction leaves out. The views read the plain pair, the fill timing check
+# both. The SPEF writer's date is cleared, so that two runs give the same files.
+PARASITICS_DIR := $(FLOW_DIR)/parasitics
+PARASITICS     := $(PARASITICS_DIR)/SHA256SUMS
+EXTRACT_RUN    := timeout 3600 openroad -exit -no_splash -threads 4
+
+.PHONY: parasitics
+
+parasitics: $(PARASITICS)
+
+# Two sessions of four threads side by side
+$(PARASITICS): $(FLOW_DIR)/final.odb FORCE
+	$(call stage,parasitics,$<.sha256 $(FLOW_DIR)/final.def flow/setup.tcl flow/extract.tcl scripts/fill_ground.tcl,\
+	    rm -rf $(PARASITICS_DIR) && mkdir -p $(PARASITICS_DIR)/logs || exit 1; \
+	    FLOW_DEF=$(FLOW_DIR)/final.def FLOW_SPEF=$(PARASITICS_DIR)/plain $(EXTRACT_RUN) flow/extract.tcl \
+	        > $(PARASITICS_DIR)/logs/extract_plain.log 2>&1 & plain=$$!; \
+	    { FILL_DEF=$(FLOW_DIR)/final.def FILL_GROUNDED=$(PARASITICS_DIR)/grounded.def \
+	          FILL_SHAPES=$(PARASITICS_DIR)/fill_shapes.tsv $(EXTRACT_RUN) scripts/fill_ground.tcl && \
+	      FLOW_DEF=$(PARASITICS_DIR)/grounded.def FLOW_SPEF=$(PARASITICS_DIR)/filled $(EXTRACT_RUN) flow/extract.tcl; } \
+	        > $(PARASITICS_DIR)/logs/extract_filled.log 2>&1 & filled=$$!; \
+	    status=0; \
+	    wait $$plain || { tail -n 20 $(PARASITICS_DIR)/logs/extract_plain.log; status=1; }; \
+	    wait $$filled || { tail -n 20 $(PARASITICS_DIR)/logs/extract_filled.log; status=1; }; \
+	    [ $$status -eq 0 ] || exit 1; \
+	    sed -i -e "s/^\*DATE .*/*DATE \"\"/" $(PARASITICS_DIR)/*.spef || exit 1; \
+	    sha256sum $(FLOW_DIR)/final.def > $(PARASITICS_DIR)/layout.sha256; \
+	    cd $(PARASITICS_DIR) && sha256sum *.spef fill_shapes.tsv grounded.def > SHA256SUMS)
+	@cd $(PARASITICS_DIR) && sha256sum --quiet -c SHA256SUMS || \
+	    { echo "parasitics: $(PARASITICS_DIR) no longer matches its SHA256SUMS, remove that file and run again"; exit 1; }
+
 # ---- Hand-off views -----------------------------------------------------------
-# The routed layout is extracted as sign-off extracts it, and each corner's model is written from its own SPEF in a
-# session of its own. The typical corner takes the extraction unscaled. The SPEF writer's date is cleared, so that
-# two runs give the same files.
+# Each corner's model is written from the plain extraction in a session of its own. The typical corner takes the
+# extraction unscaled.
 VIEWS_DIR    := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_FILES   := $(TOP).lef $(TOP).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 
 .PHONY: views-update check-lef check-lef-bad check-timing-model check-timing-model-bad
 
-views: $(FLOW_DIR)/final.gds
+views: $(FLOW_DIR)/final.gds $(PARASITICS)
 	@mkdir -p $(VIEWS_DIR) $(LOGS)
 	@set -eo pipefail; start=$$(date +%s); \
 	rm -f $(VIEWS_DIR)/*; \
-	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_SPEF=$(VIEWS_DIR)/$(TOP) $(OPENROAD) flow/extract.tcl \
-	    > $(LOGS)/views_extract.log 2>&1 || { tail -n 20 $(LOGS)/views_extract.log; exit 1; }; \
+	cp $(PARASITICS_DIR)/plain_slow.spef $(VIEWS_DIR)/$(TOP)_slow.spef; \
+	cp $(PARASITICS_DIR)/plain_fast.spef $(VIEWS_DIR)/$(TOP)_fast.spef; \
 	sed -e 's/^\*C_UNIT 1\.12 PF$$/*C_UNIT 1 PF/' $(VIEWS_DIR)/$(TOP)_slow.spef > $(VIEWS_DIR)/$(TOP)_typ.spef; \
 	grep -qx '\*C_UNIT 1 PF' $(VIEWS_DIR)/$(TOP)_typ.spef || { echo "views: no typical SPEF"; exit 1; }; \
-	sed -i -e 's/^\*DATE .*/*DATE ""/' $(VIEWS_DIR)/$(TOP)_*.spef; \
 	for corner in $(VIEW_CORNERS); do \
 	    FLOW_CORNER=$$corner FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef \
 	        FLOW_VIEWS=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl \
@@ -467,14 +497,23 @@ repeat-check-bad:
 	@echo "repeat-check-bad: the comparison failed as it must"
 
 # The ten worst setup endpoints (func, slow) and hold endpoints (func, scan_shift, scan_capture, fast) of the routed
-# layout on the whole sign-off run's extraction, as tables for the run record (generated file, committed). An
-# extraction older than the layout is refused, because it belongs to an earlier layout.
+# layout on the whole sign-off run's extraction, as tables for the run record (generated file, committed). The run's
+# report keeps the checksum of the DEF it read, and an extraction of any other layout is refused.
 .PHONY: worst-paths
 WORST_PATHS  := doc/generated/worst_paths.rst
-SIGNOFF_SPEF := build/signoff_full/parasitics
+SIGNOFF_OUT  ?= build/signoff_full
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
 
 worst-paths:
 	@mkdir -p $(dir $(WORST_PATHS)) $(LOGS)
+	@test -f $(FLOW_DIR)/final.def || { echo "worst-paths: $(FLOW_DIR)/final.def not found"; exit 1; }
+	@layout=$$(sha256sum < $(FLOW_DIR)/final.def | cut -d' ' -f1); \
+	extracted=$$(python3 -c 'import json, sys, tomllib; \
+	    name = tomllib.load(open(sys.argv[2], "rb"))["files"]["def"]; \
+	    print(json.load(open(sys.argv[1]))["inputs"][name])' $(SIGNOFF_OUT)/report.json signoff/$(TOP).toml) \
+	    || { echo "worst-paths: no checksum of the layout in $(SIGNOFF_OUT)/report.json"; exit 1; }; \
+	test "$$extracted" = "$$layout" || { echo "worst-paths: $(SIGNOFF_OUT) extracted another layout"; \
+	    echo "worst-paths: sha256 $$extracted in its report, $$layout of $(FLOW_DIR)/final.def"; exit 1; }
 	@echo ".. Generated by make worst-paths (scripts/worst_paths.tcl) from $(FLOW_DIR)/final.def and the sign-off" \
 	    > $(WORST_PATHS).new
 	@echo ".. extraction in $(SIGNOFF_SPEF); do not edit." >> $(WORST_PATHS).new
@@ -483,8 +522,6 @@ worst-paths:
 	        scan_shift:fast:hold:fast_1p32V_m40C scan_capture:fast:hold:fast_1p32V_m40C; do \
 	    IFS=: read mode corner check spef <<< "$$item"; \
 	    test -f $(SIGNOFF_SPEF)/$$spef.spef || { echo "worst-paths: $(SIGNOFF_SPEF)/$$spef.spef not found"; exit 1; }; \
-	    test $(SIGNOFF_SPEF)/$$spef.spef -nt $(FLOW_DIR)/final.def \
-	        || { echo "worst-paths: $(SIGNOFF_SPEF)/$$spef.spef is older than $(FLOW_DIR)/final.def"; exit 1; }; \
 	    PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_CHECK=$$check PATHS_DEF=$(FLOW_DIR)/final.def \
 	        PATHS_SPEF=$(SIGNOFF_SPEF)/$$spef.spef PATHS_OUT=$(LOGS)/worst_$${mode}_$${check}.rst \
 	        $(OPENROAD) scripts/worst_paths.tcl > $(LOGS)/worst_$${mode}_$${check}.log 2>&1 \

@@ -2,35 +2,37 @@
 # fill_timing.mk : slack of the filled layout with fill as metal
 # ==============================================================================
 
-# Included by the Makefile. The sign-off extraction does not read metal fill. Here a scratch copy of the final DEF
-# has its fill redrawn as a grounded special net, is extracted as flow/extract.tcl extracts the layout, and every
-# mode is timed at the slow and fast corners with that extraction and with the plain one.
+# Included by the Makefile. The sign-off extraction does not read metal fill. The parasitics stage extracts the
+# final layout as routed and with its fill redrawn as a grounded special net, and every mode is timed here at the
+# slow and fast corners with both extractions.
 
 .PHONY: fill-timing fill-timing-bad
 
-FILL_TIMING_DIR ?= build/fill_timing
-FILL_TIMING_DEF ?= $(FLOW_DIR)/final.def
-FILL_TIMING_SDC ?= constraints
-FILL_MODES      ?= $(MODES)
-FILL_OPENROAD   := timeout 3600 openroad -exit -no_splash -threads 4
+FILL_TIMING_DIR  ?= build/fill_timing
+FILL_TIMING_DEF  ?= $(FLOW_DIR)/final.def
+FILL_TIMING_SDC  ?= constraints
+FILL_TIMING_SPEF ?= $(PARASITICS_DIR)
+FILL_MODES       ?= $(MODES)
+FILL_OPENROAD    := timeout 3600 openroad -exit -no_splash -threads 4
+FILL_EXTRACTIONS := plain_slow.spef plain_fast.spef filled_slow.spef filled_fast.spef fill_shapes.tsv \
+                    logs/extract_plain.log logs/extract_filled.log
 
 # ---- Check --------------------------------------------------------------------
-# $(1) layout DEF, $(2) output folder. Two sessions of four threads run at a time. Timing is skipped when either
-# extraction failed, and the summary then fails on the missing files.
+# $(1) layout DEF, $(2) output folder, $(3) parasitics folder. The extractions are linked into the output folder,
+# where the summary reads them. Timing is skipped when the layout or an extraction is missing, or when the
+# extractions are of another layout, and the summary then fails on the missing files. Two sessions of four threads
+# run at a time.
 define fill_timing
 	@rm -rf $(2)
 	@mkdir -p $(2)/sessions $(2)/logs
-	@start=$$(date +%s); \
-	if [ -f $(1) ]; then \
-	    FLOW_DEF=$(1) FLOW_SPEF=$(2)/plain $(FILL_OPENROAD) flow/extract.tcl > $(2)/logs/extract_plain.log 2>&1 & \
-	    { FILL_DEF=$(1) FILL_GROUNDED=$(2)/grounded.def FILL_SHAPES=$(2)/fill_shapes.tsv \
-	          $(FILL_OPENROAD) scripts/fill_ground.tcl && \
-	      FLOW_DEF=$(2)/grounded.def FLOW_SPEF=$(2)/filled $(FILL_OPENROAD) flow/extract.tcl; } \
-	        > $(2)/logs/extract_filled.log 2>&1 & \
-	    wait; \
-	    echo "fill-timing: extracted in $$(( $$(date +%s) - start )) s"; \
-	fi; \
-	if [ -f $(2)/plain_fast.spef ] && [ -f $(2)/filled_fast.spef ]; then \
+	@start=$$(date +%s); status=0; \
+	for name in $(FILL_EXTRACTIONS); do \
+	    if [ -f $(3)/$$name ]; then ln -s $(abspath $(3))/$$name $(2)/$$name; fi; \
+	done; \
+	if [ -f $(1) ] && [ "$$(cut -d' ' -f1 $(3)/layout.sha256 2>/dev/null)" != "$$(sha256sum < $(1) | cut -d' ' -f1)" ]; then \
+	    echo "fill-timing: $(3) holds no extraction of $(1)"; status=1; \
+	elif [ -f $(1) ] && [ -f $(2)/plain_slow.spef ] && [ -f $(2)/plain_fast.spef ] && \
+	    [ -f $(2)/filled_slow.spef ] && [ -f $(2)/filled_fast.spef ]; then \
 	    for mode in $(FILL_MODES); do \
 	        for corner in slow fast; do \
 	            for variant in plain filled; do \
@@ -45,21 +47,21 @@ define fill_timing
 	    $(LOG_CHECK) $(2)/logs/*_slow.log $(2)/logs/*_fast.log > $(2)/log_check.txt; \
 	fi; \
 	python3 scripts/fill_timing.py --def $(1) --dir $(2) --modes "$(FILL_MODES)" --report $(2)/fill_timing.txt \
-	    --tsv $(2)/fill_timing.tsv --endpoints $(2)/fill_timing_endpoints.tsv; \
-	status=$$?; \
+	    --tsv $(2)/fill_timing.tsv --endpoints $(2)/fill_timing_endpoints.tsv || status=1; \
 	echo "fill-timing: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 endef
 
-fill-timing: $(call built,$(FLOW_DIR)/final.odb)
-	$(call fill_timing,$(FILL_TIMING_DEF),$(FILL_TIMING_DIR))
+fill-timing: $(call built,$(PARASITICS))
+	$(call fill_timing,$(FILL_TIMING_DEF),$(FILL_TIMING_DIR),$(FILL_TIMING_SPEF))
 
 # ---- Bad inputs ---------------------------------------------------------------
 # The functional mode alone, with the clk period cut by 0.6 ns in a scratch copy of the constraints, must fail
-# its setup checks with fill. A missing layout must fail before any session runs.
+# its setup checks with fill. A missing layout and a missing parasitics folder must each fail before any session
+# runs.
 FILL_TIMING_BAD := $(FILL_TIMING_DIR)_bad
 
-fill-timing-bad: $(call built,$(FLOW_DIR)/final.odb)
+fill-timing-bad: $(call built,$(PARASITICS))
 	@rm -rf $(FILL_TIMING_BAD)
 	@mkdir -p $(FILL_TIMING_BAD)/constraints
 	@cp constraints/*.sdc $(FILL_TIMING_BAD)/constraints/
@@ -83,5 +85,18 @@ fill-timing-bad: $(call built,$(FLOW_DIR)/final.odb)
 	fi
 	@grep -q '^FAIL  .*missing.def: not found' $(FILL_TIMING_BAD)/missing/fill_timing.txt || \
 	    { tail -n 20 $(FILL_TIMING_BAD)/missing.log; echo "fill-timing-bad: the missing layout went unseen"; exit 1; }
+	@test -z "$$(ls -A $(FILL_TIMING_BAD)/missing/sessions)" || \
+	    { echo "fill-timing-bad: timing sessions ran on a missing layout"; exit 1; }
 	@grep -E '^FILL_TIMING' $(FILL_TIMING_BAD)/missing/fill_timing.txt | sed 's/^/bad: /'
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILT=1 \
+	    FILL_TIMING_SPEF=$(FILL_TIMING_BAD)/no_parasitics FILL_TIMING_DIR=$(FILL_TIMING_BAD)/unextracted fill-timing \
+	    > $(FILL_TIMING_BAD)/unextracted.log 2>&1; then \
+	    tail -n 20 $(FILL_TIMING_BAD)/unextracted.log; echo "fill-timing-bad: the check passed without parasitics"; exit 1; \
+	fi
+	@grep -q '^FAIL  .*plain_slow.spef: not found' $(FILL_TIMING_BAD)/unextracted/fill_timing.txt || \
+	    { tail -n 20 $(FILL_TIMING_BAD)/unextracted.log; echo "fill-timing-bad: the missing parasitics went unseen"; exit 1; }
+	@test -z "$$(ls -A $(FILL_TIMING_BAD)/unextracted/sessions)" || \
+	    { echo "fill-timing-bad: timing sessions ran without parasitics"; exit 1; }
+	@grep -E '^fill-timing: .*holds no extraction' $(FILL_TIMING_BAD)/unextracted.log | sed 's/^/bad: /'
+	@grep -E '^FILL_TIMING' $(FILL_TIMING_BAD)/unextracted/fill_timing.txt | sed 's/^/bad: /'
 	@echo "fill-timing-bad: the check failed as it must"
