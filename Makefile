@@ -429,6 +429,14 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory macro-test || failed=1; \
 	$(MAKE) --no-print-directory macro-test-bad || failed=1; \
 	$(MAKE) --no-print-directory tester-sim || failed=1; \
+	$(MAKE) --no-print-directory tester-timed || failed=1; \
+	$(MAKE) --no-print-directory tester-annotation || failed=1; \
+	$(MAKE) --no-print-directory tester-annotation-bad || failed=1; \
+	$(MAKE) --no-print-directory tester-crossings || failed=1; \
+	$(MAKE) --no-print-directory tester-timed-bad || failed=1; \
+	$(MAKE) --no-print-directory tester-async-bad || failed=1; \
+	$(MAKE) --no-print-directory tester-margins || failed=1; \
+	$(MAKE) --no-print-directory tester-margins-bad || failed=1; \
 	$(MAKE) --no-print-directory check-lef check-timing-model || failed=1; \
 	$(MAKE) --no-print-directory spare-report decap-report || failed=1; \
 	$(MAKE) --no-print-directory fill-layers density-table fill-timing || failed=1; \
@@ -604,6 +612,8 @@ include tb/scan/scan.mk
 include tb/macro/macro.mk
 include tb/bench.mk
 include tb/tester/tester.mk
+include tb/tester/timed.mk
+include tb/tester/margins.mk
 include tests/faults/faults.mk
 include tests/spares/spares.mk
 include tests/decap/decap.mk

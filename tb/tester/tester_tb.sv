@@ -347,6 +347,9 @@ module tester_tb;
     bit  found;
     bit  ended;
     real tester_us;
+    real clock_start;
+    real clock_period;
+    real settle;
 
     driven     = '0;
     clk        = 1'b0;
@@ -371,12 +374,33 @@ module tester_tb;
     else if (!(rise_at <= drive_at && drive_at <= fall_at && fall_at <= strobe_at && strobe_at < period))
       file_error("edges out of order in the timing set");
 
-    // The free-running clock starts before the first vector, off the tck grid
+    // A timed run holds every pin low, resets asserted and clocks stopped, before the free clock starts and the
+    // first vector, so that the nets leave their unknown start before any clock edge arrives, as on a tester
+    // before the pattern starts.
+    if (!$value$plusargs("settle=%f", settle))
+      settle = 0.0;
+    #(settle);
+
+    // The free-running clock starts in the first tester cycle, off the tck grid. Timed runs move its start to
+    // place a crossing on a chosen edge, and a bad case cuts its period.
+    if (!$value$plusargs("clk_start=%f", clock_start))
+      clock_start = 3.1;
+    if (clock_mhz > 0.0 && !$value$plusargs("clk_period=%f", clock_period))
+      clock_period = 1000.0 / clock_mhz;
+    // Each edge is placed from the start, so that rounding to the time precision never builds up.
     if (clock_mhz > 0.0) begin
       fork
         begin
-          #(3.1);
-          forever #(500.0 / clock_mhz) clk = ~clk;
+          longint  half;
+          realtime origin;
+          half   = 0;
+          origin = $realtime + clock_start;
+          #(clock_start);
+          forever begin
+            clk = ~clk;
+            half++;
+            #(origin + half * clock_period / 2.0 - $realtime);
+          end
         end
       join_none
     end
