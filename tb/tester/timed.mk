@@ -110,7 +110,10 @@ $(TIMED_RUNS)/%/run.log:
 	    -- +settle=$(TIMED_SETTLE) > /dev/null || true
 	@echo "$(call timed_case,$*) $$(tail -n 1 $@ 2>/dev/null || echo 'TIMED $(call timed_file,$*) FAIL no run log')"
 
-tester-timed-runs: $(foreach case,$(TIMED_CASES),$(foreach name,$(TESTER_FILES),$(TIMED_RUNS)/$(case)/$(name)/run.log))
+# The macro test file takes ten times as long as any other, so its runs start first.
+TIMED_ORDER    := macro_test $(filter-out macro_test,$(TESTER_FILES))
+
+tester-timed-runs: $(foreach name,$(TIMED_ORDER),$(foreach case,$(TIMED_CASES),$(TIMED_RUNS)/$(case)/$(name)/run.log))
 
 tester-timed: $(TIMED_MODEL)/files.f $(foreach case,$(TIMED_CASES),$(TIMED_SIM_SDF)/$(case).sdf)
 	@rm -rf $(TIMED_RUNS)
