@@ -27,9 +27,9 @@ def table(caption, header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "   " + "  ".join("=" * width for width in widths)
     lines = [f".. table:: {caption}", "", rule,
-             "   " + "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
+             ("   " + "  ".join(cell.ljust(width) for cell, width in zip(header, widths))).rstrip(), rule]
     for row in rows:
-        lines.append("   " + "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
+        lines.append(("   " + "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths))).rstrip())
     lines += [rule, ""]
     return "\n".join(lines)
 
@@ -121,7 +121,7 @@ def main():
     out.append("")
     out.append(table("Crossing runs, mbist_macro03 with fill",
                      ("Synchroniser", "Corner", "Run", "Clock start", "Clock period", "Landing (ps)", "Cycles",
-                      "Run"), crossing_rows))
+                      "Verdict"), crossing_rows))
     print("\n".join(out))
 
 
