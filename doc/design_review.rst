@@ -164,3 +164,45 @@ below.
                    a TopMetal2 row read by the release run, with   keys its one row; the release configuration
                    density off, fails it.                          keeps density off.
    ====  ========  ==============================================  ==============================================  =====================================
+
+1.5 Review of the release 1.3 plan
+----------------------------------
+
+The plan for release 1.3, the tester pattern files simulated on the routed
+netlist with the layout's delays at the slow and fast corners, was reviewed
+against the requirements, the released bench, patterns, constraints and flow,
+the kit's cell and SRAM models and the simulator's options. Each finding
+below changed the plan before work began.
+
+.. table:: Release 1.3 review
+
+   ====  ========  ==============================================  ==============================================  =====================================
+   Id    Severity  Failing case                                    Fix                                             Covered by
+   ====  ========  ==============================================  ==============================================  =====================================
+   T1    high      The Liberty times the SRAM read only from       The annotation check lists every path and       tester-annotation, tester-annotation-
+                   A_CLK, so the SDF has no BIST-clock read arc;   check left at its model default and fails on    bad (without the BIST-clock read and
+                   the model keeps 1.0 ns there, and with both     any outside a reasoned list; the BIST clock's   without PF3), tester-timed-bad read
+                   clock pins on one net reads appear 5.4 ns       read takes the Liberty's read delay in the      (PF3's read delay raised fails
+                   early. A check of unannotated instances and     simulation copy of the SDF; the byte-mask       mbist_macro03)
+                   unmatched arcs passes this.                     conditions take the model's (test 14.2).
+   T2    high      Exempting stage-1 data checks alone leaves a    The list of checks left out is generated from   tester-async-bad, tester-crossings
+                   recovery check on the reset synchroniser's      the netlist (stage-1 data checks, recovery      (both corners, early runs judged as
+                   second stage that fires near a core edge; two   and removal of both reset stages) and held      late ones must fail)
+                   runs half a core period apart bracket no one    against the constraints; each crossing is
+                   crossing.                                       placed on its edge and run on both sides.
+   T3    high      A period cut below the worst path proves        The period is cut below the need of the worst   tester-timed-bad period and race
+                   nothing, since the worst endpoints never        toggling register input, found in a probed
+                   toggle in a passing March; a race planted past  run, and the report must name it; the race
+                   clock-to-Q plus data is hidden by the negative  clears the earliest change less the
+                   hold limits.                                    (negative) hold limit plus 0.1 ns, and needs
+                                                                   the hold row and the chain's mismatches.
+   T4    medium    Margins against the constraints' output         Inputs are timed to the register pins from      tester-margins, tester-margins-bad
+                   delays flag a correct TDO, input margins at     the drive time, outputs from their launch to
+                   the port leave out the input's path, and the    the strobe, TDO from the falling edge, each
+                   constraints count from the mean clock arrival.  against the constraint window moved to the
+                                                                   port (test 14.6).
+   T5    high      Fill loads the clock nets too, so fast without  One parasitics stage writes both extractions    parasitics stage, tester-timed (four
+                   fill is not the worst hold case; the filled     ahead of the views, the SDF writer, the timed   cases), views unchanged by checksum
+                   extraction came after the views, and committed  runs and the fill check; every corner runs
+                   SDF would be routed-netlist delays.             with and without fill; SDF is a built view.
+   ====  ========  ==============================================  ==============================================  =====================================

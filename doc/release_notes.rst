@@ -1,285 +1,191 @@
 .. ===========================================================================
-.. release_notes.rst : release 1.2 of the block
+.. release_notes.rst : release 1.3 of the block
 .. ===========================================================================
 
 ==================================
-Myrtle-VFI release 1.2
+Myrtle-VFI release 1.3
 ==================================
 
 1. Release
 ==========
 
-Release 1.2 delivers the layout of release 1.1 filled inside its outline,
-with the kit's density rules run and the timing measured with the fill in
-it. The RTL, the bench and its cases are those of release 1.0, the netlist
-and placement those of release 1.1, so the function is unchanged. The
-release is commit a2b498a. ``make signoff THREADS=8
+Release 1.3 delivers the layout of release 1.2 with its tester pattern files
+simulated on the routed netlist with the layout's delays and the cells'
+timing checks, at the slow and fast corners, with and without the metal
+fill. The RTL, the bench and its cases, the layout and the patterns are
+those of release 1.2: the GDS and the routed netlist have the checksums of
+release 1.2. The release is commit 7851e30. ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` was run on a clean checkout of that commit with an
-empty build folder (run release-4). It rebuilt synthesis, layout with its fill, views and
-tester patterns, and the sign-off command gave SIGNOFF PASS (32 checks
-passed) with its release bars, the committed views and patterns equal to
-the rebuilt ones, every planted fault caught and the figures within 2% of
-the record. Every one of the project's own checks in the same target
-passed, the fill layer check, the density table and the fill timing check
-among them (exit code 0, 73 minutes). The synthesis netlist, DEF, routed
-netlist and GDS equal those of the main build and of a third clean build.
+empty build folder (run release-5). It rebuilt synthesis, layout, views,
+tester patterns and delay files, the sign-off command gave SIGNOFF PASS
+(32 checks passed) with its release bars and nothing pending in the release
+configuration, and every one of the project's own checks in the same target
+passed, the 64 timed runs, the annotation check, the crossing runs, the
+tester margins and their bad cases among them (exit code 0, 106
+minutes).
 
-The density rules and the kit's extra DRC rules were run together on the
-same GDS under the density configuration, signoff/myrtle_vfi_density.toml
-(run density-1). Every main and extra rule passed, and of the density
-rules only TopMetal2's global minimum failed, which signoff/pending keeps
-open for that configuration alone: the block draws nothing on TopMetal2,
-the chip's layer, and the chip's fill covers it (specification, section
-20.1). The release configuration keeps density off, so that the release
-run has nothing open.
+Releases 1.2, 1.1 and 1.0 stay as described in Myrtle-VFI release 1.2,
+Myrtle-VFI release 1.1 and Myrtle-VFI release 1.0, and are rebuilt by
+checking out commits a2b498a, 86a6125 and ab8ce6d.
 
-Releases 1.1 and 1.0 stay as described in Myrtle-VFI release 1.1 and
-Myrtle-VFI release 1.0, and are rebuilt by checking out commits 86a6125
-and ab8ce6d.
-
-2. Changes from release 1.1
+2. Changes from release 1.2
 ===========================
 
-The flow has one new stage and one new step (Myrtle-VFI block
-specification, section 20). After the ECO, the last routing stage, the metal
-fill stage lays fill on Metal1 to Metal5 and TopMetal1 into the routed
-database, so that the final database, its DEF and the GDS hold it. At the
-GDS step, Activ and GatPoly fill go into the free area around the cells.
-Nothing is drawn on TopMetal2, which is the chip's layer, and the GDS holds
-no seal ring and no no-fill marker. Cells, placement, routes, netlists,
-timing views and test patterns are those of release 1.1, and their
-checksums are unchanged.
+The layout, netlists and patterns are unchanged. The flow has one new stage
+and the checks one new set.
 
-.. table:: Fill of release 1.2 (run release-4)
+Parasitics stage
+   The final layout is extracted once as routed and once with its metal fill
+   counted as grounded metal, at the slow and fast corners, in one stage
+   ahead of the views. The views, the SDF writer, the timed runs and the fill
+   timing check read it, so a clean build makes everything in order. The
+   views are byte-identical to those of release 1.2.
 
-   ==========  ========  ============  ============  ==============
-   Layer       Shapes    Area          Of the die    Density before
-                                                     and after
-   ==========  ========  ============  ============  ==============
-   Activ       9,390     181,790 um2   3.55%         32.4 -> 36.0%
-   GatPoly     3,104     35,882 um2    0.70%         22.6 -> 23.3%
-   Metal1      69,431    536,109 um2   10.48%        29.5 -> 40.0%
-   Metal2      121,473   1,025,168     20.03%        19.6 -> 39.7%
-   Metal3      112,614   899,541 um2   17.58%        22.6 -> 40.2%
-   Metal4      102,592   933,370 um2   18.24%        23.5 -> 41.7%
-   Metal5      181,945   1,593,555     31.14%        11.9 -> 43.1%
-   TopMetal1   27,300    1,365,000     26.67%        12.5 -> 39.2%
-   TopMetal2   0         0             0             0 (the chip's)
-   ==========  ========  ============  ============  ==============
+Delay files
+   The STA writes one SDF file a corner and fill state from the routed
+   netlist and that extraction (integration notes, section 1.6). The files
+   are built views like the SPEF, listed with their sums in section 3.
 
-The fill stage cut 20,344 shapes at the outline, the pins and the supply
-taps, and 95,297 beside and over the 1,475 clock nets. The fill floats: it
-adds no cell, no power and no leakage.
+Timed pattern simulation
+   Every pattern file runs with the kit's cell models and timed SRAM models,
+   negative timing-check limits acting and every violation reported (test
+   description, section 14). A run passes only with the file passed, no
+   violation and every SDF entry applied. The only checks left out are the
+   data checks of the seven synchronisers' first stages and the recovery and
+   removal checks of both stages of the two reset synchronisers, generated
+   from the netlist and held against the constraints.
 
-2.1 Density
------------
+Annotation check
+   Every SDF entry and every specify item of the models is matched by the
+   SDF annotation rules and agreed with the simulator's counts. Only the
+   rising delay of the flip-flops' reset path stays at its model default,
+   with its reason.
 
-The density tables of the layout without fill (release 1.1, the GDS of run
-release-3) and with it (release 1.2) are generated by ``make density-table``
-and committed as doc/generated/density_1.1.rst and density_1.2.rst. They
-agree with the kit's density deck within 0.02 points. The main figures are
-below.
+Crossings
+   The MBIST run request (tck to clk), the end of the test (busy and done,
+   clk to tck) and the core reset release are each placed 20 ps before and
+   after their first stage's check window, at both corners. Every run passes
+   and the output moves exactly one capturing cycle.
 
-.. table:: Density against the kit's rules, before and after fill
+Tester margins
+   Each file's inputs and outputs are timed from the port edges of its
+   timeset against the register pins and the strobe, with and without the
+   5% derate, and the drive and strobe lie inside the constraints' windows.
 
-   ==========  ===================  ===================  ==============
-   Layer       Global before/after  Lowest window        Rules
-                                    before/after
-   ==========  ===================  ===================  ==============
-   Activ       32.4 / 36.0%         30.3 / 33.8%         35-55%, 25-65%
-   GatPoly     22.6 / 23.3%         -                    at least 15%
-   Metal1      29.5 / 40.0%         27.5 / 38.2%         35-60%, 25-75%
-   Metal2      19.6 / 39.7%         9.4 / 25.9%          35-60%, 25-75%
-   Metal3      22.6 / 40.2%         10.4 / 26.0%         35-60%, 25-75%
-   Metal4      23.5 / 41.7%         10.9 / 27.2%         35-60%, 25-75%
-   Metal5      11.9 / 43.1%         6.2 / 26.0%          35-60%, 25-75%
-   TopMetal1   12.5 / 39.2%         -                    25-70%
-   TopMetal2   0 / 0%               -                    25-70%
-   ==========  ===================  ===================  ==============
-
-Without fill, twelve rules failed: every global minimum but GatPoly's, and
-the window minimum of Metal2 to Metal5. No maximum failed, and none fails
-with fill (the highest window is 51.7%, on Metal5). With fill, only
-TopMetal2's global minimum fails, which the chip's fill meets. The window
-minima of Metal2, Metal3 and Metal5 are met by 0.9 to 1.0 points, in the
-window over the vote array and the projected-field banks beside it.
-
-2.2 Timing with the fill
-------------------------
-
-The sign-off extraction does not read fill, so the sign-off slack of
-release 1.2 equals that of release 1.1. ``make fill-timing`` turns the fill
-into grounded metal on a scratch copy, extracts it, and times every mode at
-both corners with and without it (specification, section 20.5). Its figures
-in run release-4 are below.
-
-.. table:: Worst slack with and without fill (run release-4)
-
-   ============================  =========  ========  ========  ========
-   Mode                          Corner     Without   With      Change
-   ============================  =========  ========  ========  ========
-   func, mbist, jtag: setup      slow       +0.328    +0.124    -0.204
-   func, mbist, jtag: setup      fast       +1.691    +1.678    -0.013
-   func, mbist, jtag: hold       slow       +0.214    +0.225    +0.011
-   func, mbist, jtag: hold       fast       +0.058    +0.054    -0.004
-   scan_shift, scan_capture:     slow       +1.812    +1.824    +0.012
-   setup
-   scan_shift, scan_capture:     fast       +2.744    +2.746    +0.002
-   setup
-   scan_shift, scan_capture:     slow       +0.109    +0.101    -0.007
-   hold
-   scan_shift, scan_capture:     fast       +0.031    +0.028    -0.003
-   hold
-   ============================  =========  ========  ========  ========
-
-Fill adds 5.5% to the capacitance of all nets (39.2 pF at the slow corner)
-and 1.1% to the clock nets (0.43 pF). Without fill the worst setup path
-runs from u_mbist.select_q to u_mbist.fail_q (+0.328 ns); with fill the
-worst runs to u_vote_array.best_word[30] (+0.124 ns), through 44 nets that
-gain 61 fF (367 to 429 fF). The worst hold, the
-presetn removal at the APB reset synchroniser, gains 1.3 fF at the fast
-corner and loses 3 ps. The clock targets hold with fill on the same
-extraction: ME branch 1.602 ns (1.578 without), tree mean 1.959 ns (1.945),
-SRAM clock lead 0.389 to 0.494 ns (0.392 to 0.487). This extraction reads
-the SRAM leads higher than the clock report's, which gives 0.385 to 0.431
-ns.
-
-2.3 Worst paths
----------------
-
-The worst-path tables of the release (doc/generated/worst_paths.rst) now
-read the presetn removal as sign-off does. The script had read the scan SDC
-before the extraction, and the SDC picks the register nearest the mean
-clock arrival as the reference of the tck port delays when it is read; on
-unloaded wires it picked another register, 15.6 ps earlier, and every
-tck-referenced port row moved with it. Every row of the four tables now
-equals the sign-off command's figure to the third decimal.
+Worst-path guard
+   The worst-path target compares the sign-off run's checksum of the DEF it
+   extracted with the layout's, in place of file dates.
 
 3. Views
 ========
 
-The views of the release are listed below with their SHA-256 sums. Only
-the GDS and the DEF differ from release 1.1. The abstract, timing models
-and constraints are unchanged: the abstract already closes Metal1 to
-TopMetal1 over the whole outline, and the views are written from the
-sign-off extraction, which does not read fill (section 2.2 gives what fill
-adds).
+The views of release 1.2 are unchanged, with the sums in its release notes,
+section 3. The delay files are new, and built only.
 
-.. table:: Views of release 1.2 (run release-4)
+The delay files are listed below with their SHA-256 sums (run release-5).
+They are built by ``make tester-sdf`` and not kept (integration notes,
+section 1.6).
 
-   ====================  ==========  ======================  ================================================================
-   File                  Kept in     Content                 SHA-256
-   ====================  ==========  ======================  ================================================================
-   myrtle_vfi.lef        views/      abstract                e91ae6920807c808be864ae344c6e0e30e6d03d68ad063e50d839ea28bc9fd1e
-   myrtle_vfi_slow.lib   views/      timing model, slow      678abdd773c5f496268d8ed0bf86a112f19334c85a8956bc64ccd506b8bd2e0c
-   myrtle_vfi_typ.lib    views/      timing model, typical   065083e9b83a58d0a2a06f214b8e0d0d24573929cdcb6221ab65e3b2c017f551
-   myrtle_vfi_fast.lib   views/      timing model, fast      d31df8fba5cfd9914f72d7f22e91839f4bf65ebf4cef44ad15b9d0f6b3d79b8f
-   myrtle_vfi.sdc        views/      functional constraints  70d928279f917c1bf9c45a1cd2dd1a2829fa9071071673fc173ec3661d64ab74
-   myrtle_vfi.v          build only  routed netlist          bbfe6b82a28400108cc8937c5f7efade3b191f5420079f6bf8cc6533efa5567e
-   myrtle_vfi.gds        build only  layout, filled          8e301a7c412397c6c59f3c7cc8dac5b8a2d1b9d70d7e68b4aaf43d505fd42210
-   myrtle_vfi_slow.spef  build only  parasitics, slow        ae976b864cdd2112825b7482b26a5d3548df4e1817a6f45ea3503bce1f356906
-   myrtle_vfi_typ.spef   build only  parasitics, typical     3c52db2135f12d3a10aa6ad7707ac4d9441bc89610fac702215eec8fcc78a5b9
-   myrtle_vfi_fast.spef  build only  parasitics, fast        2490eddffbcf3d5b3a619c7c189dd6170de93ddf34a653811826b87aa8862f1f
-   ====================  ==========  ======================  ================================================================
+.. table:: Delay files of release 1.3 (run release-5)
 
-The routed DEF with its fill (build/flow/final.def) has the sum
-f8b349042b7ea06d in its first digits. The test patterns and the chain
-order in patterns/ are those of release 1.1, with the sums listed in its
-release notes, section 3.
+   ================  ======================================  ================================================================
+   File              Delays                                  SHA-256
+   ================  ======================================  ================================================================
+   plain_slow.sdf    slow, layout as routed                  edd8f47e03698e1f4260b1af66af065bdfc1287ea1b3ca49015cd18f59b07f8e
+   filled_slow.sdf   slow, fill counted as grounded metal    702e3f005ed9893e9e14cda61f653fb1cc7b9e4398f813209c03200b35673a83
+   plain_fast.sdf    fast, layout as routed                  5f0ce36c03f38c97a8f95f171f15b4aa294595bb3604c7d3745ef7d5abccce39
+   filled_fast.sdf   fast, fill counted as grounded metal    3fb667ee098bc35571be74b128352de501baca656115374d62da4471c7260b88
+   ================  ======================================  ================================================================
+
 
 4. Results
 ==========
 
-The main figures of run release-4 are listed beside those of release 1.1
-below.
+The results of the timed simulation in run release-5 are listed below. The
+sign-off figures are those of release 1.2 (its release notes, section 4).
 
-.. table:: Figures of release 1.2 (run release-4) and release 1.1 (run release-3)
+.. table:: Timed simulation of release 1.3 (run release-5)
 
-   ============================  ====================================  ====================
-   Figure                        Release 1.2                           Release 1.1
-   ============================  ====================================  ====================
-   Verdict                       SIGNOFF PASS, release bars, 32        SIGNOFF PASS, release bars, 32
-   Density, the kit's rules      all but TM2.c (run density-1)         not run; 12 minima missed
-   Extra DRC rules               0 markers (run density-1)             0 markers (run drc-1)
-   Setup slack, worst            +0.328 ns; +0.124 ns with fill        +0.328 ns (func, slow)
-   Hold slack, worst             +0.031 ns; +0.028 ns with fill        +0.031 ns (scan modes, fast)
-   Net capacitance with fill     +5.5% (39.2 pF), clock nets +1.1%     -
-   ME branch, tree mean          1.47 ns, 1.82 ns (clock report);      1.47 ns, 1.82 ns
-                                 fill check: 1.58 to 1.60 ns, 1.95
-                                 to 1.96 ns with fill
-   Die                           2,770.56 x 1,847.04 um                the same
-   Cell area                     717,290 um2                           717,290 um2
-   Spare cells, decap            as in release 1.1                     1,020 cells; 1,708 pF
-   Power on the workload         27.97 mW                              27.97 mW
-   Static IR drop                0.32%                                 0.32%
-   DRC and LVS                   0 markers, LVS clean                  the same
-   Field cycles (workload)       498,741                               498,741
-   Coverage                      99.4% lines, 99.4% branches           the same
-   Mutants caught                29 of 30, 19 of 20                    the same
-   Planted faults caught         11 of 11                              11 of 11
-   Committed views and patterns  23 of 23 equal to the rebuilt ones    23 of 23
-   Record                        16 of 16 figures within 2%            16 of 16
-   Timing model check            worst 0.23 of the limit               0.23
-   Tester time per part          94,439 tck cycles, 4.72 ms            the same
-   ============================  ====================================  ====================
+   ===============================  ===================================================================
+   Check                            Result
+   ===============================  ===================================================================
+   Timed runs                       64 of 64 pass with no timing violation and every SDF entry
+                                    applied: 16 files, slow and fast, with and without fill
+   Run time                         807 s for the set at twelve runs at once (6,231 s of
+                                    simulation): macro_test 726 to 805 s, chain_flush 88 to 103 s,
+                                    the MBIST files 30 to 75 s
+   Annotation check                 passes in all four cases: 38,593 cells, 382,085 to 382,095
+                                    entries applied, 6,075 defaults (6,039 flip-flop reset-path
+                                    rises on the reasoned list, 36 entries of the checks left out)
+   Checks left out                  11: the D-pin checks of 7 synchronisers' first stages, the
+                                    recovery and removal of both stages of 2 reset synchronisers
+   Crossings                        run request, end of test (busy and done) and core reset, at
+                                    both corners: every run passes, every input within 3.2 ps of
+                                    its place, every output one capturing cycle apart
+   Tester margins                   inputs +8.32 ns (+8.16 with the derate, scan_in[6] hold at the
+                                    slow corner with fill), outputs +11.42 ns (+11.24, scan_out[1])
+   Bad cases                        cut period: setup row at u_pf_rmw_6.g_slot[1].held_addr[2]; PF3
+                                    read +1.70 ns: mbist_macro03 fails on 10 compares; race at chain 0
+                                    register 100: 747 rows and 746 mismatches; SDF without PF3 and
+                                    without the BIST-clock read: annotation fails; constraints
+                                    without the crossings' false paths: list fails; early runs as
+                                    late ones: judge fails; moved timesets: margins fail
+   ===============================  ===================================================================
+
 
 5. Known weaknesses
 ===================
 
-The weaknesses of releases 1.0 and 1.1 still hold (their release notes,
-section 5), but for the density rules, which are now run. Release 1.2 adds
-the weaknesses below.
+The weaknesses of releases 1.0 to 1.2 still hold (their release notes,
+section 5), but for the worst-path guard, which now compares content.
+Release 1.3 adds the weaknesses below.
 
-Sign-off timing blind to fill
-   The sign-off command's extraction does not read fill, so its slack and
-   the timing views describe the layout without fill. The fill timing check
-   stands in for it, on the flow's extraction with the kit's rules and a
-   capacitance scale of 1.12 and 0.88 for the corners, and counts fill as
-   grounded metal; floating fill couples less, so the check is pessimistic
-   there. The timing views carry no fill: with fill the block's setup slack
-   is 0.204 ns lower and its worst hold 3 ps lower (section 2.2).
+No derate in the timed runs
+   The SDF writer carries no on-chip variation derate, so the timed runs use
+   each corner's nominal delays. The derate is applied only to the tester
+   margins, whose least value is +8.16 ns with it. Sign-off's STA
+   covers the derate for every path.
 
-Thin density margins
-   The window minima of Metal2, Metal3 and Metal5 are met by 0.9 to 1.0
-   points in the window over the vote array. A change of routing there, a
-   metal-only fix among them, must be followed by the density table. Fill
-   spacing to signal wires is 0.6 um on Metal2 to Metal4 for that reason,
-   rather than the 1.0 um of the other layers.
+Unbracketed busy rise
+   The busy flag rises three core cycles after the MBIST run request is
+   taken, about 25 ns from the tck edges on either side, and neither the core
+   clock's start nor a period near 118.8 MHz moves it onto a tck edge, so
+   that crossing is not bracketed. The end of the test is bracketed with the
+   core period trimmed by about 4 ps (118.74 MHz), since the start alone
+   moves it by at most one core period.
 
-Fill grid
-   The fill command lays each layer's shapes on a grid of their own pitch,
-   so some rows of fill cells and narrow gaps between wires stay empty
-   where the grid does not fit them.
+Settle before the first vector
+   The timed runs hold every pin low, with the resets asserted and the
+   clocks stopped, for 50 ns before the first vector. Without it, the first
+   tck edge and the core clock's first edges reach registers while their
+   nets leave the simulator's unknown start, and a setup row at the TAP's
+   state register appears at 2.5 ns. A tester holds the pins before a
+   pattern, so the files are unchanged.
 
-TopMetal2
-   The block alone misses TopMetal2's global minimum (0 against 25%). The
-   row stays open in signoff/pending under the density configuration until
-   the chip fills TopMetal2 over the block.
+Planted race as a setup row
+   With negative limits the check window of a scan register's SCD pin lies
+   wholly before the clock edge, and at the fast corner it is 28 ps wide. The
+   planned race, the earliest change plus the hold limit and 0.1 ns, put the
+   new bit clear of the window: the register took it with no row, and the
+   chain failed with 746 mismatches. The bad case therefore places the
+   change in the middle of the window; the simulator reports such a
+   violation as a setup row, since the data changes before the edge.
 
-ECO
-   A metal-only fix must now cut the fill back around the changed nets and
-   fill again (integration notes, section 8). No stage for that is built.
+Infeasible negative limits
+   At the slow corner the simulator reports, for each SRAM, one set of
+   negative limits that no single delay of the shared delayed clock meets.
+   It reports no limit made looser than its own, so those checks are at
+   least as strict as the Liberty's, and no run violated them.
 
-Flow's own scripts and the scan SDC
-   The ECO stage's miss lists read the scan SDC before the extraction, as
-   the worst-path script did, so their tck-referenced port checks were
-   judged against another reference register. The ECO stage is left as it
-   is, since a change would alter the layout; sign-off times those checks
-   itself and passes them.
-
-Own checks
-   The density table reports each rule but does not fail on a missed one,
-   since TopMetal2's minimum always fails at the block; the density
-   configuration's sign-off run is the judge. The fill timing check reads
-   the SRAM clock leads on its own extraction, 0.06 ns higher than the
-   clock report does, and holds them to the same 0.3 to 0.5 ns. The
-   worst-path target refuses an extraction older than the layout by file
-   date, not by content.
+SRAM models
+   The SRAMs' timed models are the kit's behavioural models with a specify
+   block. Their checks report violations but their notifier is not
+   connected to the memory, so a violated SRAM check never turns the memory
+   unknown; the report catches it.
 
 6. Not delivered
 ================
 
-No stuck-at pattern set and no fault-coverage figure of the standard-cell
-logic are delivered (test description, section 5.1). No ECO stage is built:
-the integration notes, section 8, give the procedure for a metal-only fix
-on the spare cells, with the fill cut back and drawn again.
+As in release 1.2: no stuck-at pattern set and no fault coverage of the
+standard-cell logic (test description, section 5.1), and no ECO stage
+(integration notes, section 8).

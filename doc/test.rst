@@ -739,8 +739,8 @@ SRAM models, as the macro test does, and compares the outputs at the
 strobe. It prints one verdict line a file with its cycle count, compares and
 tester time, and the first ten mismatches. An unknown keyword, a line with
 the wrong number of characters, a missing END, a cycle count that differs
-from CYCLES, or a file with no compare fails the run. Timing is not
-simulated: the models have zero delay.
+from CYCLES, or a file with no compare fails the run. These runs have zero
+delay. Section 14 runs the same files with the layout's delays.
 
 ``make tester-sim`` runs every committed file, four at a time, and fails on
 a mismatch, a missing file or a run without a verdict line.
@@ -785,3 +785,194 @@ period of 50 ns is given below (run release-1, commit ab8ce6d).
 The macro test takes 70% of the time. The MBIST files each repeat the 211
 cycles of steps 1 to 4 of section 10, which a test program that joins them
 into one file can leave out after the first, saving 2,743 cycles.
+
+14. Timed pattern simulation
+============================
+
+Every pattern file is also run on the routed netlist with the layout's
+delays and the cells' timing checks, at the slow and fast corners, each with
+the parasitics of the layout as routed and with its metal fill counted as
+grounded metal. The four cases make 64 runs. The player is the one of
+section 12, with the pins held low, the resets asserted and every clock
+stopped for 50 ns before the first vector, so that the nets leave their
+unknown start before any clock edge reaches a register.
+
+14.1 Delays
+-----------
+
+The parasitics stage extracts the final layout once as routed and once with
+its fill redrawn as a grounded net, each scaled to the slow and fast
+corners as sign-off scales them. The views and the fill timing check read
+the same files. The STA then writes one SDF a corner and fill state from the
+routed netlist, with the drive and load of the ports from the constraints
+and no mode, so that no case analysis removes an arc. The slow runs take
+the file's maximum values and the fast runs its minimum values.
+
+The SDF writer carries no timing derate: files written with and without the
+constraints' 5% on-chip variation derate are identical. The runs therefore
+use the corner's nominal delays, and the derate is applied to the tester
+margins of section 14.6 instead. The delay files are built views, like the
+SPEF, and are not committed. Their checksums stand in the run record.
+
+14.2 Models and timing checks
+-----------------------------
+
+The runs read the kit's Verilog cell models with their specify blocks and
+the kit's SRAM models in their timed branch (FUNCTIONAL undefined), in place.
+Negative timing-check limits act, as the models' delayed signals need them.
+Every violation of a timing check is written to the run's report and turns
+the register's output unknown. A run passes only when the file passes
+(every strobe equal to its expected value, so an unknown or floating output
+fails), its violation report is empty and every SDF entry was applied.
+
+The simulator reads a copy of the STA's file that differs in four ways,
+each counted in a report beside the copy.
+
+.. table:: Changes in the simulation copy of the SDF
+
+   ================================  =========================================================  ===========
+   Change                            Reason                                                     Entries
+   ================================  =========================================================  ===========
+   BIST-clock read path              The Liberty times A_DOUT (B_DOUT) only from A_CLK          896
+                                     (B_CLK). A_BIST_CLK shares that net, so its read takes
+                                     the same delay; the model's own 1.0 ns default would
+                                     make reads appear 5.4 ns early at the slow corner.
+   SRAM data-side conditions         The STA writes each SRAM check's condition on the data     16,087 slow,
+                                     and the clock event, and the model qualifies the clock     16,096 fast
+                                     event alone, so none of these checks applied.
+   Byte-mask check conditions        The Liberty checks A_BM under read or write access, the    7,168
+                                     model under write access only. The Liberty's values are
+                                     set on the model's checks.
+   Checks on asynchronous inputs     Left out, so that they keep the model's zero limits,       36
+                                     which never fire (section 14.3)
+   ================================  =========================================================  ===========
+
+14.3 Asynchronous inputs
+------------------------
+
+The only checks left out are those on asynchronous inputs, generated from
+the netlist by scripts/async_checks.py. A synchroniser is a pair of
+registers stage1_q and stage2_q in one scope, the second taking the first on
+one clock. The data checks of the first stage's D pin are left out, and
+for a reset synchroniser (a first stage with a constant 1 on D) the recovery
+and removal checks of both stages, which both take the reset on RESET_B.
+A first stage samples an input that may change at any phase of its clock,
+so a violation there is the expected case and the second stage gives the
+value a cycle to settle. A reset synchroniser's stages both see the port's
+release at any phase, and the second edge after it resolves it. Each group
+is held against the constraints: the clock pair of a data
+synchroniser must have a false hold path and a bound, and the port behind a
+reset synchroniser the same, or the list fails. The list is tabled in
+section 14.7.
+
+14.4 Annotation check
+---------------------
+
+The simulator prints only counts of what it applied. scripts/check_annotation.py
+works out each item from the SDF, the netlist and the models' specify
+blocks by the SDF annotation rules of IEEE 1364, agrees with every count of
+the simulator's summary, and fails unless every instance with a specify
+item has its SDF cell, no SDF entry is left unmatched, and every path and
+check left at its model default is either exempted (section 14.3) or on the
+reasoned list in tb/tester/annotation_defaults.tsv. That list holds one item,
+the rising delay of the flip-flops' reset path (negedge RESET_B to Q), which
+only ever clears Q. The wires into the block's own output ports (78 nets,
+at most 2.2 ps) are applied too.
+
+At the slow corner the simulator reports one infeasible set of negative
+limits for each SRAM: the limits that share the SRAM's delayed clock cannot
+all be met by one delay. It reports no limit made looser than its own, so
+those checks are at least as strict as the Liberty's, and no run violated
+them.
+
+14.5 Crossings
+--------------
+
+For each synchroniser that MBIST uses and for the core reset, a probed run
+of mbist_macro03 gives the time at which the first stage's input changes and
+the capturing edge after it. Two runs then place that change 20 ps ahead of
+the first stage's check window (setup, or recovery) and 20 ps behind it
+(hold, or removal), taken at their magnitude so that the change lies clear of
+the window on both sides. Both runs must pass, the change must land within
+5 ps of its place, and the synchroniser's output must rise or fall exactly
+one capturing cycle later in the second run.
+
+The core clock's start moves the capturing edge of a synchroniser on clk
+(the MBIST run request, from tck, and the release of rst_n). It cannot move
+the end of the test (busy falling and done rising, from clk to tck), which
+follows about 5,135 core cycles after the run request is taken and lies
+15 ns before the next tck edge, while a start moves it by at most one core
+period. For those two the core period is trimmed by about 4 ps (118.74 MHz) and
+the start set so that the run request is taken at the same edge. The busy
+rise, three core cycles after the request, lies about 25 ns from the tck
+edges on either side, which neither the start nor a period near 118.8 MHz
+can change, so it is not bracketed.
+
+14.6 Tester timing margins
+--------------------------
+
+scripts/tester_margins.tcl times each pattern file on its own timeset in
+STA, with the delays of the simulation's SDF files. An input's margin is
+its least slack from the drive time at the port (10 ns after tck rises
+there) to every register pin it reaches, against that pin's setup and hold
+at the capturing tck edge. An output's margin is the time from its last
+change after the launching edge to the 40 ns strobe, with jtag_tdo and the
+chain that ends on the TDO register launched on tck's falling edge, and from
+the strobe to its first change after the next launch. Inputs that change
+only while tck is stopped (test_mode and the resets in the scan files) and
+outputs that the file holds constant are not timed.
+
+The constraints count their port delays from the mean tck arrival at the
+registers: inputs from 0 to 0.40 of the period after it, outputs by 0.40 of
+the period before the next one. Moved to the port by that arrival, every
+input window covers the drive after the rising edge and every output window
+the capture at the next rising edge. The files pass when every margin is at
+least zero as simulated and with the 5% derate, and when the drive and the
+strobe lie inside the windows.
+
+.. include:: generated/tester_margins.rst
+
+14.7 Results
+------------
+
+``make tester-timed`` runs the 64 runs, ``make tester-annotation`` checks
+each case's SDF, ``make tester-crossings`` brackets the crossings and
+``make tester-margins`` tables the margins. One timed run of an MBIST file
+took 22 s and 340 MB alone, and the macro test file 674 s, so twelve runs go
+at once with the macro test's four first. At that load the MBIST files take
+30 to 75 s, chain_flush 70 to 105 s and macro_test 11 to 14 minutes, and the
+set about 14 minutes (807 s in run release-5). Each of
+these checks and of the bad cases below fails on a missing file, a run
+without a verdict line or a line it cannot read.
+
+.. table:: Bad cases of the timed simulation
+
+   =====================  ========================================================  ===========================
+   Target                 Input                                                     Required failure
+   =====================  ========================================================  ===========================
+   tester-timed-bad,      slow, mbist_macro03, the core period 0.1 ns below the     a setup row at that input
+   period                 need of the worst toggling input of a register or of
+                          PF3's BIST port (its latest change after the edge
+                          before, in a probed run, plus its setup limit)
+   tester-timed-bad,      slow, mbist_macro03, PF3's read delay raised by its       mbist_macro03 fails
+   read                   worst read register's slack plus 0.2 ns
+   tester-timed-bad,      fast, chain_flush, the clock of chain 0's register 100    a row at that register and
+   race                   delayed so that its scan input's earliest change falls    mismatches on scan_out[0]
+                          in the middle of its check window
+   tester-timed-bad,      the run table with a run missing                          the table fails
+   table
+   tester-annotation-     slow SDF without PF3, and slow SDF without the            the annotation check fails
+   bad                    BIST-clock read paths                                     on both
+   tester-async-bad       the constraints without the crossings' false hold paths   the list fails
+   tester-crossings       each early run judged as its late one                     the judge fails
+   tester-margins-bad     mbist_macro03 strobed at 27 ns, chain_flush driven at     the margins fail
+                          0 ns
+   =====================  ========================================================  ===========================
+
+The planned race, a delay of the earliest change less the hold limit plus
+0.1 ns, puts the new bit clear of the window, which at the fast corner runs
+from 0.135 to 0.107 ns before the edge: the register takes it with no row
+(run timed-1). Placed in the window, the change gives rows that the
+simulator names setup, since the data changes before the edge.
+
+.. include:: generated/timed.rst

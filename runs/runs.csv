@@ -20,3 +20,5 @@ release-3,86a6125,sign-off (release),+0.328,0.000,+0.031,0,0,717290,56.0,make si
 fill-1,a2b498a,fill development,+0.124,0.000,+0.028,0,0,717290,56.0,density of the 1.1 GDS: 12 rules missed (all minima); six fill variants judged by the density table and the fill timing check; 1 um spacing to every wire took the clock nets +8.4% and scan hold to -0.006 ns with fill; released variant: 0.6/1.0 um to wires and a clock keep-out of 2 um beside and 1 um over and under; every density rule but TM2.c met; timing with fill +0.124 / +0.028 ns; DRC trial on the first variant clean but density; LVS trial on the released one clean
 density-1,a2b498a,sign-off DRC (density configuration),,,,,0,,,signoff --only drc under signoff/myrtle_vfi_density.toml on the 1.2 GDS (8e301a7c): main and extra rules clean; density: TM2.c only (open by its pending row); 4431 s
 release-4,a2b498a,sign-off (release),+0.328,0.000,+0.031,0,0,717290,56.0,make signoff --release from a clean checkout and empty build: SIGNOFF PASS with release bars; rebuilt 23 of 23; faults 11 of 11; record 16 of 16; every own check passes incl. fill layers and density table and fill timing (setup +0.124 and hold +0.028 ns with fill); checksums equal to the main build and a third clean build
+timed-1,db389e0,timed pattern simulation (development),+0.328,0.000,+0.031,0,0,717290,56.0,16 files x slow/fast x plain/filled on the routed netlist with SDF and timing checks: first set on the unchanged SDF left 16087 SRAM checks and 78 port wires unapplied and 20 SRAM read paths at default (13506-79342 SRAM hold rows a file at fast); simulation copy of the SDF and a 50 ns settle made 64 of 64 pass with no violation (865 s at 12 jobs); crossings bracketed with the end of test moved by the core period; period cut and race resized after their first runs
+release-5,7851e30,sign-off (release),+0.328,0.000,+0.031,0,0,717290,56.0,make signoff --release from a clean checkout and empty build: SIGNOFF PASS with release bars; rebuilt 23 of 23; faults 11 of 11; record 16 of 16; every own check passes incl. 64 of 64 timed pattern runs (807 s) and the annotation, crossing, margin and timing-fault checks; 6330 s; checksums equal to release-4 and the main build
