@@ -330,7 +330,8 @@ the high phase, where it must still hold the bit from before the rising
 edge. It prints a PASS or FAIL line for each chain. The same run with two
 elements of one chain exchanged in its tables fails on that chain. Its shift
 cycle is longer than the 50 ns tck period of the scan modes, which has no
-effect at zero delay; shift timing is left to sign-off's scan_shift mode.
+effect at zero delay; shift timing is left to sign-off's scan_shift mode
+and to the timed run of the chain flush file (section 14).
 
 The results are given below. The rows of the routed layout come from run
 signoff-2 (commit 72cd7d1), and the bad cases from ``make ci`` on the same
@@ -525,7 +526,8 @@ The fault model acts at the capture pulses only. A MEN stuck at 1 also acts
 while the chains shift, when the macro sees the shifting registers on its
 pins. That is not modelled, so the detection of a WB port A MEN stuck at 1
 rests on the capture pulses alone. The simulation has zero delay, and the
-capture pulse is timed by sign-off in the scan_capture mode. The address
+capture pulse is timed by sign-off in the scan_capture mode and by the timed
+runs of the macro test file (section 14). The address
 sets catch a short between two address bits as well as a stuck bit, but no
 bridging fault is counted in the coverage.
 
