@@ -3,14 +3,15 @@
 # four_state.sh : four-state reset check of the control outputs
 # ==============================================================================
 
-# Run from the repository root. The first argument is the build folder.
+# Run from the repository root. The first argument is the build folder, the second the RTL file list.
 out=${1:-build/four_state}
+files=${2:-rtl/files.f}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
 # The SRAM models need FUNCTIONAL for their behavioural cores
 poppy sim +define+FUNCTIONAL --timescale 1ns/10ps \
-    -f rtl/files.f tb/four_state_tb.sv \
+    -f "$files" tb/four_state_tb.sv \
     -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
