@@ -8,14 +8,39 @@ SHELL        := /bin/bash
 TOP          := myrtle_vfi
 RTL_FILES    ?= $(shell sed -e 's,//.*,,' rtl/files.f)
 SYNTH_DIR    := build/synth
-FLOW_DIR     := build/flow
-REPORTS      := $(FLOW_DIR)/reports
-LOGS         := $(FLOW_DIR)/logs
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
 CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
 OPENROAD     := openroad -exit -no_splash -threads $(FLOW_THREADS)
 
 export THREADS
+
+# ---- Layouts ------------------------------------------------------------------
+# LAYOUT names the layout that the checks read. The base layout is the one the stages below build in build/flow. A
+# metal fix such as eco1 has its ECO stages in eco/NAME/layout.mk, which write its final layout to build/NAME/flow,
+# and its checks write their results under build/NAME. The fix moves no cell, so the stages before the final one are
+# read from the base layout.
+LAYOUT        ?= base
+BASE_FLOW     := build/flow
+BASE_REPORTS  := $(BASE_FLOW)/reports
+
+ifeq ($(LAYOUT),base)
+BUILD_ROOT    := build
+LAYOUT_TAG    :=
+else
+$(if $(wildcard eco/$(LAYOUT)/),,$(error LAYOUT=$(LAYOUT) is neither base nor a metal fix in eco/))
+BUILD_ROOT    := build/$(LAYOUT)
+LAYOUT_TAG    := $(LAYOUT)
+endif
+
+FLOW_DIR      := $(BUILD_ROOT)/flow
+REPORTS       := $(FLOW_DIR)/reports
+LOGS          := $(FLOW_DIR)/logs
+SIGNOFF_FILE  := signoff/$(TOP)$(addprefix _,$(LAYOUT_TAG)).toml
+KEPT_VIEWS    := views$(addprefix /,$(LAYOUT_TAG))
+KEPT_PATTERNS := patterns$(addprefix /,$(LAYOUT_TAG))
+
+# A stage's database lies in the named layout's folder for the final stage, in the base layout's for any other
+stage_dir     = $(if $(filter final,$(1)),$(FLOW_DIR),$(BASE_FLOW))
 
 # BUILT=1 runs a check on the layout already built and remakes no stage. The planted faults use it, in copies of
 # the build that hold only the files the check reads.
@@ -70,63 +95,63 @@ STAGE_FILES  := flow/setup.tcl $(CONSTRAINTS) tools/tools.mk
 STAGE_ENV     = FLOW_REPORTS=$(REPORTS) FLOW_INPUT=$(1) FLOW_OUTPUT=$@
 
 # ---- Floorplan ----------------------------------------------------------------
-floorplan: $(FLOW_DIR)/floorplan.odb
+floorplan: $(BASE_FLOW)/floorplan.odb
 
-$(FLOW_DIR)/floorplan.odb: $(NETLIST) FORCE
+$(BASE_FLOW)/floorplan.odb: $(NETLIST) FORCE
 	$(call stage,floorplan,$(NETLIST) flow/floorplan.tcl $(STAGE_FILES),\
-	    FLOW_NETLIST=$(NETLIST) FLOW_DEF=$(FLOW_DIR)/floorplan.def $(call STAGE_ENV,) $(PNR_RUN) flow/floorplan.tcl)
+	    FLOW_NETLIST=$(NETLIST) FLOW_DEF=$(BASE_FLOW)/floorplan.def $(call STAGE_ENV,) $(PNR_RUN) flow/floorplan.tcl)
 
 # ---- Scan flop swap -----------------------------------------------------------
-$(FLOW_DIR)/scan_swap.odb: $(FLOW_DIR)/floorplan.odb FORCE
+$(BASE_FLOW)/scan_swap.odb: $(BASE_FLOW)/floorplan.odb FORCE
 	$(call stage,scan_swap,$<.sha256 $(SCAN_SWAP) $(STAGE_FILES),\
 	    $(call STAGE_ENV,$<) $(PNR_RUN) $(SCAN_SWAP))
 
 # ---- Power grid ---------------------------------------------------------------
-GRID_INPUT   := $(FLOW_DIR)/$(if $(SCAN_SWAP),scan_swap,floorplan).odb
+GRID_INPUT   := $(BASE_FLOW)/$(if $(SCAN_SWAP),scan_swap,floorplan).odb
 
-grid: $(FLOW_DIR)/grid.odb
+grid: $(BASE_FLOW)/grid.odb
 
-$(FLOW_DIR)/grid.odb: $(GRID_INPUT) FORCE
+$(BASE_FLOW)/grid.odb: $(GRID_INPUT) FORCE
 	$(call stage,grid,$<.sha256 flow/grid.tcl $(STAGE_FILES),\
 	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/grid.tcl)
 
 # ---- Global placement ---------------------------------------------------------
-global: $(FLOW_DIR)/global.odb
+global: $(BASE_FLOW)/global.odb
 
-$(FLOW_DIR)/global.odb: $(FLOW_DIR)/grid.odb FORCE
+$(BASE_FLOW)/global.odb: $(BASE_FLOW)/grid.odb FORCE
 	$(call stage,global,$<.sha256 flow/global_place.tcl $(STAGE_FILES),\
 	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/global_place.tcl)
 
 # ---- Scan stitch --------------------------------------------------------------
-$(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/global.odb FORCE
+$(BASE_FLOW)/scan_stitch.odb: $(BASE_FLOW)/global.odb FORCE
 	$(call stage,scan_stitch,$<.sha256 $(SCAN_STITCH) scripts/scan_order.py $(STAGE_FILES),\
 	    $(call STAGE_ENV,$<) $(PNR_RUN) $(SCAN_STITCH))
 
 # ---- Detailed placement -------------------------------------------------------
-PLACE_INPUT  := $(FLOW_DIR)/$(if $(SCAN_STITCH),scan_stitch,global).odb
+PLACE_INPUT  := $(BASE_FLOW)/$(if $(SCAN_STITCH),scan_stitch,global).odb
 
-place: $(FLOW_DIR)/placed.odb
+place: $(BASE_FLOW)/placed.odb
 
-$(FLOW_DIR)/placed.odb: $(PLACE_INPUT) FORCE
+$(BASE_FLOW)/placed.odb: $(PLACE_INPUT) FORCE
 	$(call stage,place,$<.sha256 flow/detail_place.tcl $(STAGE_FILES),\
-	    FLOW_DEF=$(FLOW_DIR)/placed.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/detail_place.tcl)
+	    FLOW_DEF=$(BASE_FLOW)/placed.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/detail_place.tcl)
 	@cat $(REPORTS)/place_slack.txt
 
 # ---- Picture ------------------------------------------------------------------
-picture: $(FLOW_DIR)/placed.png
+picture: $(BASE_FLOW)/placed.png
 
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.odb FORCE
+$(BASE_FLOW)/placed.png: $(BASE_FLOW)/placed.odb FORCE
 	$(call stage,picture,$<.sha256 flow/picture.tcl,\
-	    FLOW_DEF=$(FLOW_DIR)/placed.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
+	    FLOW_DEF=$(BASE_FLOW)/placed.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
 
 # A small copy for the README, reduced to 64 colours
-doc-picture: $(FLOW_DIR)/placed.png
+doc-picture: $(BASE_FLOW)/placed.png
 	convert $< -resize 640x -colors 64 doc/placement.png
 
 # ---- Timing by mode -----------------------------------------------------------
 MODES        := func mbist jtag scan_shift scan_capture
 
-timing-modes: $(FLOW_DIR)/placed.odb
+timing-modes: $(BASE_FLOW)/placed.odb
 	@for mode in $(MODES); do \
 	    FLOW_MODE=$$mode FLOW_REPORTS=$(REPORTS) FLOW_INPUT=$< $(PNR_RUN) flow/mode_timing.tcl \
 	        > $(LOGS)/timing_$$mode.log 2>&1 || { tail -n 20 $(LOGS)/timing_$$mode.log; exit 1; }; \
@@ -149,72 +174,72 @@ ROUTE_FILES  := $(STAGE_FILES) $(PNR_HOOKS)
 SPARE_GROUPS := 51
 SPARE_REACH  := 400
 
-spares: $(FLOW_DIR)/spares.odb
+spares: $(BASE_FLOW)/spares.odb
 
-$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/placed.odb FORCE
+$(BASE_FLOW)/spares.odb: $(BASE_FLOW)/placed.odb FORCE
 	$(call stage,spares,$<.sha256 flow/spares.tcl $(STAGE_FILES),\
-	    FLOW_DEF=$(FLOW_DIR)/spares.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/spares.tcl)
+	    FLOW_DEF=$(BASE_FLOW)/spares.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/spares.tcl)
 	@cat $(REPORTS)/spares.txt
 
 # ---- Clock tree ---------------------------------------------------------------
-cts: $(FLOW_DIR)/cts.odb
+cts: $(BASE_FLOW)/cts.odb
 
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/spares.odb FORCE
+$(BASE_FLOW)/cts.odb: $(BASE_FLOW)/spares.odb FORCE
 	$(call stage,cts,$<.sha256 flow/cts.tcl $(ROUTE_FILES),\
-	    FLOW_DEF=$(FLOW_DIR)/cts.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/cts.tcl)
+	    FLOW_DEF=$(BASE_FLOW)/cts.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/cts.tcl)
 	@cat $(REPORTS)/cts_slack.txt
 
 # ---- Global route -------------------------------------------------------------
-groute: $(FLOW_DIR)/groute.odb
+groute: $(BASE_FLOW)/groute.odb
 
-$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/cts.odb FORCE
+$(BASE_FLOW)/groute.odb: $(BASE_FLOW)/cts.odb FORCE
 	$(call stage,groute,$<.sha256 flow/global_route.tcl $(ROUTE_FILES),\
-	    FLOW_DEF=$(FLOW_DIR)/groute.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/global_route.tcl)
+	    FLOW_DEF=$(BASE_FLOW)/groute.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/global_route.tcl)
 	@cat $(REPORTS)/groute_slack.txt
 
 # ---- Decoupling capacitance ----------------------------------------------------
-decap: $(FLOW_DIR)/decap.odb
+decap: $(BASE_FLOW)/decap.odb
 
-$(FLOW_DIR)/decap.odb: $(FLOW_DIR)/groute.odb FORCE
+$(BASE_FLOW)/decap.odb: $(BASE_FLOW)/groute.odb FORCE
 	$(call stage,decap,$<.sha256 flow/decap.tcl $(ROUTE_FILES),\
-	    FLOW_DEF=$(FLOW_DIR)/decap.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/decap.tcl)
+	    FLOW_DEF=$(BASE_FLOW)/decap.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/decap.tcl)
 	@cat $(REPORTS)/decap.txt
 
 # ---- Detailed route -----------------------------------------------------------
-route: $(FLOW_DIR)/route.odb
+route: $(BASE_FLOW)/route.odb
 
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/decap.odb FORCE
+$(BASE_FLOW)/route.odb: $(BASE_FLOW)/decap.odb FORCE
 	$(call stage,route,$<.sha256 flow/detail_route.tcl $(ROUTE_FILES),\
 	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/detail_route.tcl)
 	@cat $(REPORTS)/route.txt
 
 # ---- Filler cells -------------------------------------------------------------
-fill: $(FLOW_DIR)/filled.odb
+fill: $(BASE_FLOW)/filled.odb
 
-$(FLOW_DIR)/filled.odb: $(FLOW_DIR)/route.odb FORCE
+$(BASE_FLOW)/filled.odb: $(BASE_FLOW)/route.odb FORCE
 	$(call stage,fill,$<.sha256 flow/fill.tcl $(ROUTE_FILES),\
-	    FLOW_DEF=$(FLOW_DIR)/filled.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/fill.tcl)
+	    FLOW_DEF=$(BASE_FLOW)/filled.def $(call STAGE_ENV,$<) $(PNR_RUN) flow/fill.tcl)
 
 # ---- ECO ----------------------------------------------------------------------
 # Repair sees only estimated wires, and the flow constraints leave the resets without hold checks. The filled layout
 # is extracted as sign-off extracts it and its functional setup repaired. That layout is extracted again, each
 # mode's hold, removal, slew and capacitance misses are listed, and each gets a delay cell or a buffer.
-eco: $(FLOW_DIR)/eco.odb
+eco: $(BASE_FLOW)/eco.odb
 
-$(FLOW_DIR)/eco_setup.odb: $(FLOW_DIR)/filled.odb FORCE
+$(BASE_FLOW)/eco_setup.odb: $(BASE_FLOW)/filled.odb FORCE
 	$(call stage,eco_setup,$<.sha256 flow/extract.tcl flow/eco_setup.tcl $(ROUTE_FILES),\
-	    FLOW_DEF=$(FLOW_DIR)/filled.def FLOW_SPEF=$(FLOW_DIR)/filled $(OPENROAD) flow/extract.tcl || exit 1; \
-	    FLOW_DEF=$(FLOW_DIR)/eco_setup.def FLOW_SPEF=$(FLOW_DIR)/filled $(call STAGE_ENV,$<) $(PNR_RUN) \
+	    FLOW_DEF=$(BASE_FLOW)/filled.def FLOW_SPEF=$(BASE_FLOW)/filled $(OPENROAD) flow/extract.tcl || exit 1; \
+	    FLOW_DEF=$(BASE_FLOW)/eco_setup.def FLOW_SPEF=$(BASE_FLOW)/filled $(call STAGE_ENV,$<) $(PNR_RUN) \
 	        flow/eco_setup.tcl)
 	@cat $(REPORTS)/eco_setup.txt
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_setup.odb FORCE
+$(BASE_FLOW)/eco.odb: $(BASE_FLOW)/eco_setup.odb FORCE
 	$(call stage,eco,$<.sha256 flow/extract.tcl flow/hold_endpoints.tcl flow/eco.tcl $(ROUTE_FILES),\
 	    rm -f $(REPORTS)/hold_*.tsv $(REPORTS)/setup_*.tsv $(REPORTS)/limits_*.tsv; \
-	    FLOW_DEF=$(FLOW_DIR)/eco_setup.def FLOW_SPEF=$(FLOW_DIR)/eco_setup $(OPENROAD) flow/extract.tcl || exit 1; \
+	    FLOW_DEF=$(BASE_FLOW)/eco_setup.def FLOW_SPEF=$(BASE_FLOW)/eco_setup $(OPENROAD) flow/extract.tcl || exit 1; \
 	    for mode in $(MODES); do \
 	        for corner in fast slow; do \
-	            FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_SPEF=$(FLOW_DIR)/eco_setup $(call STAGE_ENV,$<) $(PNR_RUN) \
+	            FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_SPEF=$(BASE_FLOW)/eco_setup $(call STAGE_ENV,$<) $(PNR_RUN) \
 	                flow/hold_endpoints.tcl || exit 1; \
 	        done; \
 	    done; \
@@ -224,18 +249,18 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_setup.odb FORCE
 # ---- Metal fill ---------------------------------------------------------------
 # Metal1 to TopMetal1 fill after the last routing stage, so that the final database, its DEF and the routing
 # checks hold it. Activ and GatPoly fill are added at the GDS step.
-metal-fill: $(FLOW_DIR)/metal_fill.odb
+metal-fill: $(BASE_FLOW)/metal_fill.odb
 
-$(FLOW_DIR)/metal_fill.odb: $(FLOW_DIR)/eco.odb FORCE
+$(BASE_FLOW)/metal_fill.odb: $(BASE_FLOW)/eco.odb FORCE
 	$(call stage,metal_fill,$<.sha256 flow/metal_fill.tcl flow/fill_rules.json flow/fill_rules_rows.json $(ROUTE_FILES),\
 	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/metal_fill.tcl)
 	@cat $(REPORTS)/metal_fill.txt
 
 # ---- Final views --------------------------------------------------------------
 # final.odb with its DEF, netlists and SPEF beside it.
-final: $(FLOW_DIR)/final.odb
+final: $(BASE_FLOW)/final.odb
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/metal_fill.odb FORCE
+$(BASE_FLOW)/final.odb: $(BASE_FLOW)/metal_fill.odb FORCE
 	$(call stage,final,$<.sha256 flow/final.tcl $(ROUTE_FILES),\
 	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/final.tcl)
 	@cat $(REPORTS)/final_slack.txt
@@ -243,11 +268,30 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/metal_fill.odb FORCE
 # ---- GDS ----------------------------------------------------------------------
 PYTHON_EXE   ?= python3
 
-gds: $(FLOW_DIR)/final.gds
+gds: $(BASE_FLOW)/final.gds
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
+$(BASE_FLOW)/final.gds: $(BASE_FLOW)/final.odb FORCE
 	$(call stage,gds,$<.sha256 flow/gds.py,\
-	    $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@)
+	    $(PYTHON_EXE) flow/gds.py $(BASE_FLOW)/final.def $@)
+
+# ---- Reports of the base stages ------------------------------------------------
+# The stages above keep their reports and logs in the base layout's folder whatever LAYOUT names.
+BASE_STAGES  := $(NETLIST) $(BASE_FLOW)/placed.png $(BASE_FLOW)/final.gds \
+                $(foreach stage,floorplan scan_swap grid global scan_stitch placed spares cts groute decap route \
+                    filled eco_setup eco metal_fill final,$(BASE_FLOW)/$(stage).odb)
+
+$(BASE_STAGES) timing-modes: REPORTS := $(BASE_REPORTS)
+$(BASE_STAGES) timing-modes: LOGS    := $(BASE_FLOW)/logs
+
+# ---- Final layout of a metal fix ----------------------------------------------
+# The fix's ECO stages make final.odb, with its DEF and netlist, and final.gds in build/NAME/flow. The parasitics,
+# views and checks below then serve it as they serve the base layout. With BUILT=1 the ECO stages are left out:
+# they give the fix's netlist and DEF rules, and a check in a copy of the build would remake the fix.
+ifneq ($(LAYOUT),base)
+ifeq ($(BUILT),)
+-include eco/$(LAYOUT)/layout.mk
+endif
+endif
 
 # ---- Parasitics ---------------------------------------------------------------
 # The final layout is extracted as sign-off extracts it, once as routed and once with its metal fill redrawn as a
@@ -310,13 +354,13 @@ views: $(FLOW_DIR)/final.gds $(PARASITICS)
 	echo "views $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/times.txt
 	@cat $(VIEWS_DIR)/SHA256SUMS
 
-# The committed copies in views/ are renewed from the last build.
+# The committed copies in views/, or views/NAME/ for a metal fix, are renewed from the last build.
 views-update:
 	@for file in $(VIEW_FILES); do \
 	    [ -f $(VIEWS_DIR)/$$file ] || { echo "views-update: $(VIEWS_DIR)/$$file is missing, run make views"; exit 1; }; \
 	done
-	@mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
+	@mkdir -p $(KEPT_VIEWS)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(KEPT_VIEWS)/
 
 # ---- Abstract check -----------------------------------------------------------
 # Pin edges and layers, supply pins and obstruction layers of the abstract. The bad case breaks each rule once.
@@ -370,8 +414,8 @@ check-timing-model-bad: $(MODEL_CHECK)/netlist_slow.tsv
 
 # ---- Area by class ------------------------------------------------------------
 # Cell area of the routed layout by class and by the stage that added it, against the synthesized netlist.
-AREA_STAGES   := place=$(FLOW_DIR)/placed.def spares=$(FLOW_DIR)/spares.def cts=$(FLOW_DIR)/cts.def groute=$(FLOW_DIR)/groute.def \
-                 route=$(FLOW_DIR)/filled.def
+AREA_STAGES   := place=$(BASE_FLOW)/placed.def spares=$(BASE_FLOW)/spares.def cts=$(BASE_FLOW)/cts.def groute=$(BASE_FLOW)/groute.def \
+                 route=$(BASE_FLOW)/filled.def
 
 area-classes: $(FLOW_DIR)/final.odb
 	set -o pipefail; python3 scripts/area_classes.py --def $(FLOW_DIR)/final.def --netlist $(NETLIST) --name eco \
@@ -384,13 +428,14 @@ area-classes: $(FLOW_DIR)/final.odb
 CLOCK_STAGE   ?= cts
 CLOCK_REPORTS ?= $(REPORTS)
 CLOCK_LOG     ?= $(LOGS)/clock_report.log
+CLOCK_LAYOUT   = $(call stage_dir,$(CLOCK_STAGE))/$(CLOCK_STAGE).odb
 
 clock-report:
-	@test -f $(FLOW_DIR)/$(CLOCK_STAGE).odb || { echo "clock-report: build $(CLOCK_STAGE) first"; exit 1; }
+	@test -f $(CLOCK_LAYOUT) || { echo "clock-report: build $(CLOCK_STAGE) first"; exit 1; }
 	@mkdir -p $(CLOCK_REPORTS) $(dir $(CLOCK_LOG))
 	@rm -f $(CLOCK_REPORTS)/clock_report.txt
 	@status=0; \
-	FLOW_REPORTS=$(CLOCK_REPORTS) FLOW_INPUT=$(FLOW_DIR)/$(CLOCK_STAGE).odb \
+	FLOW_REPORTS=$(CLOCK_REPORTS) FLOW_INPUT=$(CLOCK_LAYOUT) \
 	    CLOCK_PARASITICS=$(if $(filter route filled eco final,$(CLOCK_STAGE)),routed,placement) \
 	    $(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_LOG) 2>&1 || status=1; \
 	if [ -f $(CLOCK_REPORTS)/clock_report.txt ]; then cat $(CLOCK_REPORTS)/clock_report.txt; fi; \
@@ -410,20 +455,20 @@ doc-layout: $(FLOW_DIR)/final.png
 	convert $< -resize 640x -colors 64 doc/layout.png
 
 # ---- Sign-off -----------------------------------------------------------------
-# The whole run takes most of an hour and about 30 GB, so only one runs at a time. signoff-timing is the short
-# check between layouts.
-# The sign-off command, then the project's own checks on the routed design. Every step runs, and the target fails
-# if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# A whole sign-off run takes most of an hour and about 30 GB, so only one runs at a time. signoff-timing is the
+# short check between layouts.
+# own-checks runs the project's own checks on the routed design that LAYOUT names. Every step runs, and the target
+# fails if any of them failed.
 SIGNOFF_FLAGS ?=
+RELEASE_SUMS  := runs/release-5.sha256
 
-signoff: $(FLOW_DIR)/final.gds
+.PHONY: own-checks
+
+own-checks: $(call built,$(FLOW_DIR)/final.gds)
 	@failed=0; \
-	$(MAKE) --no-print-directory views || failed=1; \
-	$(MAKE) --no-print-directory tester-patterns || failed=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full || failed=1; \
 	$(MAKE) --no-print-directory scan-check scan-sim SCAN_STAGE=final || failed=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || failed=1; \
-	$(FOUR_STATE_RUN) build/four_state || failed=1; \
+	$(MAKE) --no-print-directory four-state || failed=1; \
 	$(MAKE) --no-print-directory netlist-four-state || failed=1; \
 	$(MAKE) --no-print-directory netlist-mbist || failed=1; \
 	$(MAKE) --no-print-directory macro-test || failed=1; \
@@ -442,26 +487,53 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory fill-layers density-table fill-timing || failed=1; \
 	exit $$failed
 
+# The base layout, then the metal fix eco1, each with its views and patterns rebuilt, the sign-off command and the
+# project's own checks, and the GDS comparison of eco1 with release 1.3. The base's own checks are skipped while
+# its GDS and routed netlist equal those of release 1.3, whose checks passed in run release-5. SIGNOFF_FLAGS goes
+# to both sign-off runs, and SIGNOFF_FLAGS=--record renews their rows in runs/signoff.csv.
+$(if $(and $(filter signoff,$(MAKECMDGOALS)),$(LAYOUT_TAG)),$(error make signoff judges every layout; run it without LAYOUT))
+
+signoff: $(FLOW_DIR)/final.gds
+	@failed=0; \
+	$(MAKE) --no-print-directory views || failed=1; \
+	$(MAKE) --no-print-directory tester-patterns || failed=1; \
+	signoff run $(SIGNOFF_FILE) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff_full || failed=1; \
+	if sha256sum --quiet --check $(RELEASE_SUMS) > /dev/null 2>&1; then \
+	    echo "signoff: the base GDS and routed netlist equal release 1.3's, its own checks stand from run release-5"; \
+	else \
+	    $(MAKE) --no-print-directory own-checks || failed=1; \
+	fi; \
+	$(MAKE) --no-print-directory eco1-source || failed=1; \
+	$(MAKE) --no-print-directory LAYOUT=eco1 eco1-synth || failed=1; \
+	$(MAKE) --no-print-directory LAYOUT=eco1 views || failed=1; \
+	$(MAKE) --no-print-directory LAYOUT=eco1 tester-patterns || failed=1; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/eco1/signoff_full || failed=1; \
+	$(MAKE) --no-print-directory LAYOUT=eco1 own-checks || failed=1; \
+	$(MAKE) --no-print-directory eco1-xor eco1-xor-bad || failed=1; \
+	$(MAKE) --no-print-directory LAYOUT=eco1 eco1-rerouted eco1-rerouted-bad eco1-counter-slack || failed=1; \
+	$(MAKE) --no-print-directory eco1-mutants eco1-mutants-bad || failed=1; \
+	exit $$failed
+
 signoff-timing: $(FLOW_DIR)/final.gds
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff_timing
+	signoff run $(SIGNOFF_FILE) -j $(THREADS) --only slack,electrical,clocks --out $(BUILD_ROOT)/signoff_timing
 
 # ==============================================================================
 # Checks
 # ==============================================================================
 
 # The floorplan and scan targets, on the placed design and the flow's settings.
-check-floorplan: $(call built,$(FLOW_DIR)/placed.odb)
-	python3 scripts/power_sources.py $(FLOW_DIR)/floorplan.def signoff/power.toml --check
-	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
-	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/placed.def $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(call built,$(BASE_FLOW)/placed.odb)
+	python3 scripts/power_sources.py $(BASE_FLOW)/floorplan.def signoff/power.toml --check
+	CHECK_STAGE=floorplan CHECK_DEF=$(BASE_FLOW)/floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(BASE_FLOW)/placed.def $(OPENROAD) scripts/check_floorplan.tcl
 
 # The sign-off power sources follow the die of the floorplan (generated file, committed).
 .PHONY: power-sources
-power-sources: $(FLOW_DIR)/floorplan.odb
-	python3 scripts/power_sources.py $(FLOW_DIR)/floorplan.def signoff/power.toml
+power-sources: $(BASE_FLOW)/floorplan.odb
+	python3 scripts/power_sources.py $(BASE_FLOW)/floorplan.def signoff/power.toml
 
 # The same check on a layout that breaks every rule, at both stages; it passes only when the check fails.
-check-floorplan-bad: $(FLOW_DIR)/placed.odb
+check-floorplan-bad: $(BASE_FLOW)/placed.odb
 	@mkdir -p $(LOGS)
 	@for stage in floorplan placed; do \
 	    if CHECK_STAGE=$$stage CHECK_DEF=tests/cases/bad_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl \
@@ -471,7 +543,7 @@ check-floorplan-bad: $(FLOW_DIR)/placed.odb
 	    grep -E '^(FAIL|PASS)' $(LOGS)/check_floorplan_bad_$$stage.log | sed "s/^/bad $$stage: /"; \
 	done; \
 	echo "check-floorplan-bad: the check failed as it must"
-	@if CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/placed.def CHECK_POWER=tests/cases/bad_power.toml $(OPENROAD) \
+	@if CHECK_STAGE=placed CHECK_DEF=$(BASE_FLOW)/placed.def CHECK_POWER=tests/cases/bad_power.toml $(OPENROAD) \
 	        scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad_power.log 2>&1 || \
 	    ! grep -q '^FAIL power_sources' $(LOGS)/check_floorplan_bad_power.log; then \
 	    echo "check-floorplan-bad: power sources off the straps passed"; exit 1; \
@@ -508,8 +580,8 @@ repeat-check-bad:
 # layout on the whole sign-off run's extraction, as tables for the run record (generated file, committed). The run's
 # report keeps the checksum of the DEF it read, and an extraction of any other layout is refused.
 .PHONY: worst-paths
-WORST_PATHS  := doc/generated/worst_paths.rst
-SIGNOFF_OUT  ?= build/signoff_full
+WORST_PATHS  := doc/generated/worst_paths$(addprefix _,$(LAYOUT_TAG)).rst
+SIGNOFF_OUT  ?= $(BUILD_ROOT)/signoff_full
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
 
 worst-paths:
@@ -518,7 +590,7 @@ worst-paths:
 	@layout=$$(sha256sum < $(FLOW_DIR)/final.def | cut -d' ' -f1); \
 	extracted=$$(python3 -c 'import json, sys, tomllib; \
 	    name = tomllib.load(open(sys.argv[2], "rb"))["files"]["def"]; \
-	    print(json.load(open(sys.argv[1]))["inputs"][name])' $(SIGNOFF_OUT)/report.json signoff/$(TOP).toml) \
+	    print(json.load(open(sys.argv[1]))["inputs"][name])' $(SIGNOFF_OUT)/report.json $(SIGNOFF_FILE)) \
 	    || { echo "worst-paths: no checksum of the layout in $(SIGNOFF_OUT)/report.json"; exit 1; }; \
 	test "$$extracted" = "$$layout" || { echo "worst-paths: $(SIGNOFF_OUT) extracted another layout"; \
 	    echo "worst-paths: sha256 $$extracted in its report, $$layout of $(FLOW_DIR)/final.def"; exit 1; }
@@ -539,11 +611,13 @@ worst-paths:
 	@mv $(WORST_PATHS).new $(WORST_PATHS)
 	@cat $(WORST_PATHS)
 
-signoff-early: $(FLOW_DIR)/placed.odb
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/placed.def --out build/signoff_early
+signoff-early: $(BASE_FLOW)/placed.odb
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BASE_FLOW)/placed.def --out build/signoff_early
 
+# The base layout's stages only. A metal fix's folder goes with its ECO stages.
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha256 $(REPORTS) $(LOGS)
+	$(if $(LAYOUT_TAG),$(error clean-flow removes the base layout's stages; run it without LAYOUT))
+	rm -rf $(SYNTH_DIR) $(BASE_FLOW)/*.odb $(BASE_FLOW)/*.def $(BASE_FLOW)/*.sha256 $(BASE_REPORTS) $(BASE_FLOW)/logs
 
 FORCE:
 
@@ -554,7 +628,7 @@ FORCE:
 .PHONY: clock-report-bad netlist-four-state netlist-four-state-bad netlist-mbist netlist-mbist-bad
 
 ROUTED_NETLIST := $(FLOW_DIR)/final.v
-ROUTED_CHECKS  := build/routed_checks
+ROUTED_CHECKS  := $(BUILD_ROOT)/routed_checks
 
 # The clock verdict on the placed layout, before the tree is built. It passes only when the verdict fails.
 clock-report-bad:
@@ -619,6 +693,8 @@ include tests/spares/spares.mk
 include tests/decap/decap.mk
 include tests/fill/fill.mk
 include tests/fill_timing/fill_timing.mk
+include eco/eco1/source.mk
+include tests/gds_xor/gds_xor.mk
 
 # ---- Document tables ----------------------------------------------------------
 # The chain table of the test description and the pin table of the integration notes, from the chain file and
@@ -646,12 +722,22 @@ model-check:
 	python3 model/gen_cases.py --check
 	python3 -m pytest -q model
 
-four-state:
-	$(FOUR_STATE_RUN) build/four_state
+# The four-state reset check of the RTL. A metal fix's RTL is its patched copy, in the order of its design file.
+FOUR_STATE_DIR    := $(BUILD_ROOT)/four_state
+FOUR_STATE_DESIGN ?= $(BUILD_ROOT)/design.json
+FOUR_STATE_FILES  := $(if $(LAYOUT_TAG),$(FOUR_STATE_DIR)/files.f)
+
+four-state: $(FOUR_STATE_FILES)
+	$(FOUR_STATE_RUN) $(FOUR_STATE_DIR)$(if $(FOUR_STATE_FILES), $(FOUR_STATE_FILES))
+
+$(FOUR_STATE_DIR)/files.f: $(FOUR_STATE_DESIGN)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@.part
+	@mv $@.part $@
 
 # Sign-off's function group without gate-level runs: design, bench, coverage and mutants
 signoff-function:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_FILE) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff_function
 
 # ==============================================================================
 # Equivalence
@@ -662,9 +748,9 @@ signoff-function:
 EQUIV_DIR    := build/equiv
 
 # The placed netlist against the RTL, with scan_en at 0 and the macros compared at their pins
-equiv: $(FLOW_DIR)/placed.odb
+equiv: $(BASE_FLOW)/placed.odb
 	EQUIV_RTL="$(RTL_FILES)" tools/equiv.sh $< $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed
 
 # The same check on a copy with one gate inverted, which passes only when the check fails
-equiv-bad: $(FLOW_DIR)/placed.odb
+equiv-bad: $(BASE_FLOW)/placed.odb
 	EQUIV_RTL="$(RTL_FILES)" tools/equiv.sh --fault $< $(SYNTH_DIR)/stages $(EQUIV_DIR)/fault

@@ -299,6 +299,7 @@ def main():
     parser.add_argument("--tie-fanout", type=int, default=8)
     parser.add_argument("--mix", action="append", metavar="TYPE:MASTER:COUNT",
                         help="one group's mix, replacing the built-in table")
+    parser.add_argument("--used", help="mapping of a fix: spares taken into use, with each pin's net")
     parser.add_argument("--out", help="copy of the report")
     args = parser.parse_args()
 
@@ -344,6 +345,27 @@ def main():
     if unknown:
         report("parse", False, "no LEF size for %s" % ", ".join(unknown[:5]))
         return finish()
+    # Spare pins that a fix connects: (spare, pin) -> net
+    mapped = {}
+    if args.used:
+        try:
+            with open(args.used) as handle:
+                for line in handle:
+                    if line.startswith("#") or line.startswith("counter\t"):
+                        continue
+                    fields = line.rstrip("\n").split("\t")
+                    if len(fields) < 4:
+                        raise ValueError("%s: short line %r" % (args.used, line))
+                    if SPARE_NAME.match(fields[1]):
+                        mapped[(fields[1], fields[2])] = fields[3]
+        except (OSError, ValueError) as error:
+            report("parse", False, "mapping: %s" % error)
+            return finish()
+        if not mapped:
+            report("parse", False, "mapping %s names no spare pin" % args.used)
+            return finish()
+    used = sorted({name for name, _ in mapped}, key=natural)
+
     say("layout  %s" % args.def_file)
     say("library %s" % ", ".join(lefs))
     say()
@@ -418,6 +440,8 @@ def main():
             continue
         g = group_of[name]
         for pin in cells[master]["inputs"]:
+            if (name, pin) in mapped:
+                continue
             inputs += 1
             net = layout.pin_net.get((name, pin))
             match = TIE_NET.match(net) if net else None
@@ -464,6 +488,8 @@ def main():
             continue
         for pin in cells[master]["outputs"]:
             net = layout.pin_net.get((name, pin))
+            if (name, pin) in mapped:
+                continue
             others = [member for member in layout.nets.get(net, ()) if member != (name, pin)]
             if others:
                 driving.append("%s/%s drives %s (%d loads)" % (name, pin, net, len(others)))
@@ -471,6 +497,22 @@ def main():
            "%d spare outputs connected" % len(driving) if spares else "no spare cells")
     for line in driving[:10]:
         say("     %s" % line)
+
+    # ---- Spares in use -----------------------------------------------------------
+    if args.used:
+        wrong = []
+        for (name, pin), net in sorted(mapped.items()):
+            found = layout.pin_net.get((name, pin))
+            if name not in layout.components:
+                wrong.append("%s is not in the layout" % name)
+            elif found != net:
+                wrong.append("%s/%s on %s, mapped to %s" % (name, pin, found, net))
+            elif is_output((name, pin)) and len(layout.nets.get(net, ())) < 2:
+                wrong.append("%s/%s drives nothing on %s" % (name, pin, net))
+        report("used", not wrong, "%d spares in use, %d pins as mapped, %d faults"
+               % (len(used), len(mapped) - len(wrong), len(wrong)))
+        for line in wrong[:10]:
+            say("     %s" % line)
 
     # ---- Area --------------------------------------------------------------------
     def area(names):

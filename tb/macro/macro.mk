@@ -7,15 +7,15 @@
 # database.
 
 MACRO_STAGE   ?= final
-MACRO_CHAINS  ?= $(REPORTS)/scan_chains.tsv
-MACRO_DIR     := build/macro_test/$(MACRO_STAGE)
+MACRO_CHAINS  ?= $(BASE_REPORTS)/scan_chains.tsv
+MACRO_DIR     := $(BUILD_ROOT)/macro_test/$(MACRO_STAGE)
 MACRO_FAULT   := u_pf_rmw_3.u_ram.u_macro:A_ADDR:4:0
 MACRO_NETLIST := $(if $(filter final,$(MACRO_STAGE)),$(FLOW_DIR)/final.v,$(MACRO_DIR)/$(MACRO_STAGE).v)
 
 .PHONY: macro-patterns macro-test macro-test-bad
 
 # ---- Netlist of an earlier stage ----------------------------------------------
-$(MACRO_DIR)/$(MACRO_STAGE).v: $(FLOW_DIR)/$(MACRO_STAGE).odb
+$(MACRO_DIR)/$(MACRO_STAGE).v: $(call stage_dir,$(MACRO_STAGE))/$(MACRO_STAGE).odb
 	@mkdir -p $(MACRO_DIR)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_RUN) tb/scan/write_netlist.tcl > $(MACRO_DIR)/netlist.log 2>&1
 

@@ -3,19 +3,21 @@
 # ==============================================================================
 
 # Included by the Makefile after tools/tools.mk. SCAN_STAGE names the layout that
-# is checked and simulated: placed now, routed once the router has run.
+# is checked and simulated: placed now, routed once the router has run. The chain
+# file is the stitch stage's, which a metal fix keeps.
 
 SCAN_STAGE    ?= placed
-SCAN_CHAINS   := $(REPORTS)/scan_chains.tsv
-SCAN_SIM_DIR  := build/scan/sim
+SCAN_LAYOUT    = $(call stage_dir,$(SCAN_STAGE))/$(SCAN_STAGE)
+SCAN_CHAINS   := $(BASE_REPORTS)/scan_chains.tsv
+SCAN_SIM_DIR  := $(BUILD_ROOT)/scan/sim
 SCAN_CASES    := tests/cases/scan
 SCAN_EXCHANGE := 3:100:300
 
 .PHONY: scan-check scan-check-bad scan-sim scan-sim-bad scan-all
 
 # ---- Chain check --------------------------------------------------------------
-scan-check: $(call built,$(FLOW_DIR)/$(SCAN_STAGE).odb)
-	python3 scripts/check_scan.py --def $(FLOW_DIR)/$(SCAN_STAGE).def --chains $(SCAN_CHAINS)
+scan-check: $(call built,$(SCAN_LAYOUT).odb)
+	python3 scripts/check_scan.py --def $(SCAN_LAYOUT).def --chains $(SCAN_CHAINS)
 
 # The small case passes as stitched. It must fail with its bad chain file, and again where its
 # chains reach scan_out with no test_mode gate.
@@ -37,9 +39,9 @@ scan-check-bad:
 	@echo "scan-check-bad: the check failed as it must"
 
 # ---- Shift simulation ---------------------------------------------------------
-$(SCAN_SIM_DIR)/$(SCAN_STAGE).v: $(call built,$(FLOW_DIR)/$(SCAN_STAGE).odb)
+$(SCAN_SIM_DIR)/$(SCAN_STAGE).v: $(call built,$(SCAN_LAYOUT).odb)
 	@mkdir -p $(SCAN_SIM_DIR)
-	NETLIST_DB=$(FLOW_DIR)/$(SCAN_STAGE).odb NETLIST_OUT=$@ $(PNR_RUN) tb/scan/write_netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1
+	NETLIST_DB=$(SCAN_LAYOUT).odb NETLIST_OUT=$@ $(PNR_RUN) tb/scan/write_netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1
 
 scan-sim: $(SCAN_SIM_DIR)/$(SCAN_STAGE).v
 	$(if $(SIM_RUN),,$(error SIM_RUN, the simulator's command, is not set))

@@ -4,17 +4,17 @@
 
 # Included by the Makefile after tb/tester/timed.mk. MARGINS_PARASITICS holds {plain,filled}_{slow,fast} in
 # MARGINS_FORMAT, spef for the parasitics stage's extractions or sdf for the timed simulation's delay files
-# (build/tester/timed/sdf). Every variant in MARGINS_VARIANTS must be there at every corner in MARGINS_CORNERS, or
-# the check fails.
+# (TIMED_SDF). Every variant in MARGINS_VARIANTS must be there at every corner in MARGINS_CORNERS, or the check
+# fails.
 
 .PHONY: tester-margins tester-margins-bad
 
-MARGINS_DIR        ?= build/tester/margins
+MARGINS_DIR        ?= $(TESTER_DIR)/margins
 MARGINS_PARASITICS ?= $(TIMED_SDF)
 MARGINS_FORMAT     ?= sdf
 MARGINS_VARIANTS   ?= plain filled
 MARGINS_CORNERS    ?= slow fast
-MARGINS_PATTERNS   ?= $(sort $(wildcard patterns/*.vec))
+MARGINS_PATTERNS   ?= $(sort $(wildcard $(KEPT_PATTERNS)/*.vec))
 MARGINS_NETLIST    ?= $(FLOW_DIR)/final.v
 MARGINS_OPENROAD   := timeout 900 openroad -exit -no_splash -threads 4
 
@@ -51,9 +51,9 @@ MARGINS_BAD_FILES := $(MARGINS_BAD)/patterns/chain_flush.vec $(MARGINS_BAD)/patt
 tester-margins-bad: $(if $(filter sdf,$(MARGINS_FORMAT)),$(TIMED_SDF)/SHA256SUMS)
 	@rm -rf $(MARGINS_BAD)
 	@mkdir -p $(MARGINS_BAD)/patterns
-	@sed -e 's/^\(SIGNAL .* out  *strobe  *\)40\.0 ns$$/\127.0 ns/' patterns/mbist_macro03.vec \
+	@sed -e 's/^\(SIGNAL .* out  *strobe  *\)40\.0 ns$$/\127.0 ns/' $(KEPT_PATTERNS)/mbist_macro03.vec \
 	    > $(MARGINS_BAD)/patterns/mbist_macro03.vec
-	@sed -e 's/^\(SIGNAL .* in  *drive  *\)10\.0 ns$$/\10.0 ns/' patterns/chain_flush.vec \
+	@sed -e 's/^\(SIGNAL .* in  *drive  *\)10\.0 ns$$/\10.0 ns/' $(KEPT_PATTERNS)/chain_flush.vec \
 	    > $(MARGINS_BAD)/patterns/chain_flush.vec
 	@grep -q 'strobe  *27\.0 ns' $(MARGINS_BAD)/patterns/mbist_macro03.vec && \
 	    grep -q 'drive  *0\.0 ns' $(MARGINS_BAD)/patterns/chain_flush.vec || \

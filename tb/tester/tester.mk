@@ -5,12 +5,12 @@
 # Included by the Makefile after tb/macro/macro.mk, whose routed patterns the
 # macro test file is converted from.
 
-TESTER_DIR      := build/tester
+TESTER_DIR      := $(BUILD_ROOT)/tester
 TESTER_BUILD    := $(TESTER_DIR)/patterns
-TESTER_SOURCE   ?= patterns
+TESTER_SOURCE   ?= $(KEPT_PATTERNS)
 TESTER_NETLIST  := $(FLOW_DIR)/final.v
-TESTER_CHAINS   := $(REPORTS)/scan_chains.tsv
-TESTER_MACRO    := build/macro_test/final/patterns
+TESTER_CHAINS   := $(BASE_REPORTS)/scan_chains.tsv
+TESTER_MACRO    := $(BUILD_ROOT)/macro_test/final/patterns
 TESTER_JOBS     ?= 4
 TESTER_FAULT    := u_pf_rmw_3.u_ram.u_macro:A_BIST_DIN:63:0
 TESTER_FAILING  := mbist_macro03
@@ -41,9 +41,9 @@ $(TESTER_BUILD)/files.txt: $(wildcard $(TESTER_NETLIST) $(TESTER_CHAINS)) script
 tester-patterns: $(TESTER_BUILD)/files.txt
 
 tester-patterns-update: tester-patterns
-	@mkdir -p patterns
-	rm -f patterns/*.vec patterns/files.txt patterns/scan_chains.tsv
-	cp $(TESTER_BUILD)/*.vec $(TESTER_BUILD)/files.txt $(TESTER_BUILD)/scan_chains.tsv patterns/
+	@mkdir -p $(KEPT_PATTERNS)
+	rm -f $(KEPT_PATTERNS)/*.vec $(KEPT_PATTERNS)/files.txt $(KEPT_PATTERNS)/scan_chains.tsv
+	cp $(TESTER_BUILD)/*.vec $(TESTER_BUILD)/files.txt $(TESTER_BUILD)/scan_chains.tsv $(KEPT_PATTERNS)/
 
 # ---- Netlist simulation -------------------------------------------------------
 # One run a file, TESTER_JOBS at once with one simulator thread each. A run

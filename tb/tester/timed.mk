@@ -6,7 +6,7 @@
 # maximum values) and the fast corner (its minimum values), each with the parasitics of the routed layout as built
 # and with its metal fill counted as grounded metal.
 
-TIMED_DIR      := build/tester/timed
+TIMED_DIR      := $(TESTER_DIR)/timed
 TIMED_SDF      := $(TIMED_DIR)/sdf
 TIMED_SIM_SDF  := $(TIMED_DIR)/sim_sdf
 TIMED_MODEL    := $(TIMED_DIR)/model

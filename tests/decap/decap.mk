@@ -4,14 +4,14 @@
 
 # Included by the Makefile. The report reads the power by group of run release-1, the workload's power on which
 # the specification derives the decap (generated file, committed). decap-power renews it from the last whole
-# sign-off run.
+# sign-off run. The decap stage's placement and bins come from the base layout, which a metal fix keeps.
 
 .PHONY: decap-cells decap-power decap-report decap-report-bad fault-decap-refill
 
-DECAP_DIR    ?= build/decap
+DECAP_DIR    ?= $(BUILD_ROOT)/decap
 DECAP_CELLS  := doc/generated/decap_cells.tsv
 DECAP_POWER  := doc/generated/power_groups.tsv
-DECAP_INPUTS  = --placed $(FLOW_DIR)/decap.def --bins $(REPORTS)/decap_bins.tsv --power $(DECAP_POWER) \
+DECAP_INPUTS  = --placed $(BASE_FLOW)/decap.def --bins $(BASE_REPORTS)/decap_bins.tsv --power $(DECAP_POWER) \
                 --cells $(DECAP_CELLS)
 
 # ---- Cell capacitance ---------------------------------------------------------
@@ -23,7 +23,7 @@ decap-cells:
 decap-power: $(call built,$(FLOW_DIR)/final.odb)
 	@mkdir -p $(DECAP_DIR)
 	python3 scripts/decap_report.py --def $(FLOW_DIR)/final.def \
-	    $(subst $(DECAP_POWER),build/signoff_full/power/instances.tsv,$(DECAP_INPUTS)) --groups-out $(DECAP_POWER)
+	    $(subst $(DECAP_POWER),$(SIGNOFF_OUT)/power/instances.tsv,$(DECAP_INPUTS)) --groups-out $(DECAP_POWER)
 	@cat $(DECAP_POWER)
 
 # ---- Report -------------------------------------------------------------------

@@ -35,14 +35,14 @@ fault-macro-address: $(MACRO_DIR)/patterns/checks.hex
 
 # ---- Floorplan check ----------------------------------------------------------
 fault-floorplan:
-	python3 $(FAULTS)/flip_macro.py $(FLOW_DIR)/placed.def u_pf_rmw_0.u_ram.u_macro S
+	python3 $(FAULTS)/flip_macro.py $(BASE_FLOW)/placed.def u_pf_rmw_0.u_ram.u_macro S
 
 # ---- Clock report -------------------------------------------------------------
 # One PF bank's clock pin moved from its leaf onto the clock port, on the tree as built
 fault-clock-pin:
-	@test -f $(FLOW_DIR)/cts.odb || { echo "fault-clock-pin: $(FLOW_DIR)/cts.odb not found"; exit 1; }
-	FAULT_DB=$(FLOW_DIR)/cts.odb $(PNR_RUN) $(FAULTS)/clock_pin.tcl
-	mv $(FLOW_DIR)/cts.odb.fault $(FLOW_DIR)/cts.odb
+	@test -f $(BASE_FLOW)/cts.odb || { echo "fault-clock-pin: $(BASE_FLOW)/cts.odb not found"; exit 1; }
+	FAULT_DB=$(BASE_FLOW)/cts.odb $(PNR_RUN) $(FAULTS)/clock_pin.tcl
+	mv $(BASE_FLOW)/cts.odb.fault $(BASE_FLOW)/cts.odb
 
 # ---- Four-state reset ---------------------------------------------------------
 # The register behind out_valid never reset

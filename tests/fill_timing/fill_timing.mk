@@ -8,7 +8,7 @@
 
 .PHONY: fill-timing fill-timing-bad
 
-FILL_TIMING_DIR  ?= build/fill_timing
+FILL_TIMING_DIR  ?= $(BUILD_ROOT)/fill_timing
 FILL_TIMING_DEF  ?= $(FLOW_DIR)/final.def
 FILL_TIMING_SDC  ?= constraints
 FILL_TIMING_SPEF ?= $(PARASITICS_DIR)

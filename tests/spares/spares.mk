@@ -3,17 +3,20 @@
 # ==============================================================================
 
 # Included by the Makefile, which sets SPARE_GROUPS and SPARE_REACH (um). SPARE_STAGE names the layout that is
-# read: the routed one by default, or spares to see the groups before the clock tree.
+# read: the routed one by default, or spares to see the groups before the clock tree. A metal fix's mapping names
+# the spares it takes into use, whose pins are held to the mapped nets instead of the ties.
 
 SPARE_STAGE   ?= final
-SPARE_DEF      = $(FLOW_DIR)/$(SPARE_STAGE).def
+SPARE_LAYOUT   = $(call stage_dir,$(SPARE_STAGE))/$(SPARE_STAGE)
+SPARE_DEF      = $(SPARE_LAYOUT).def
 SPARE_BAD     := $(FLOW_DIR)/spare_bad
-SPARE_RULES    = --groups $(SPARE_GROUPS) --reach $(SPARE_REACH)
+SPARE_USED     = $(if $(LAYOUT_TAG),eco/$(LAYOUT_TAG)/mapping.tsv)
+SPARE_RULES    = --groups $(SPARE_GROUPS) --reach $(SPARE_REACH)$(if $(SPARE_USED), --used $(SPARE_USED))
 
 .PHONY: spare-report spare-report-bad fault-spare-group
 
 # ---- Report -------------------------------------------------------------------
-spare-report: $(call built,$(FLOW_DIR)/$(SPARE_STAGE).odb)
+spare-report: $(call built,$(SPARE_LAYOUT).odb)
 	$(if $(SPARE_GROUPS),,$(error SPARE_GROUPS, the number of spare groups, is not set))
 	$(if $(SPARE_REACH),,$(error SPARE_REACH, the spare reach in um, is not set))
 	@mkdir -p $(REPORTS)
@@ -21,7 +24,7 @@ spare-report: $(call built,$(FLOW_DIR)/$(SPARE_STAGE).odb)
 
 # The same report on a copy without the group nearest to the most logic cells. It passes only when the group
 # count fails.
-spare-report-bad: $(call built,$(FLOW_DIR)/$(SPARE_STAGE).odb)
+spare-report-bad: $(call built,$(SPARE_LAYOUT).odb)
 	$(if $(SPARE_GROUPS),,$(error SPARE_GROUPS, the number of spare groups, is not set))
 	$(if $(SPARE_REACH),,$(error SPARE_REACH, the spare reach in um, is not set))
 	@mkdir -p $(SPARE_BAD)
