@@ -95,7 +95,7 @@ up to two wait states.
                                                  [1] core running, [2] MBIST holding the core
    0x010    FIELD_COUNT      RO      0           [15:0] fields sent, wraps
    0x014    ERROR_COUNT      RO      0           [7:0] count errors, [15:8] phase errors,
-                                                 [23:16] flag errors, each wraps
+                                                 [23:16] flag errors, each saturates at 255
    =======  ===============  ======  ==========  ============================================
 
 FIELD_SIZE stores W clamped to 8 to 240 and H clamped to 8 to 135, and reads
@@ -106,7 +106,15 @@ refreshed continuously through the clk-to-pclk handshake, so they are at most
 a few cycles of each clock old and always consistent with each other. The
 core's counters are reset by rst_n only. STATUS[0] is the APB side's own state: it is set from a write of FIELD_SIZE or
 VOTE_THRESHOLD until the core holds the new values. After presetn alone the
-snapshot registers read 0 until the first snapshot arrives.
+snapshot registers read 0 until the first snapshot arrives. After rst_n alone
+they keep the last snapshot taken before the reset until the first one after
+it, so a read in the first pclk cycle after rst_n returns the counts from
+before the reset (specification, section 11.2).
+
+From release 1.4 each error count of ERROR_COUNT stops at 255 and holds that
+value until rst_n, while FIELD_COUNT wraps. In release 1.3 the error counts
+wrap from 255 to 0. The RTL in rtl/ is that of release 1.3, and the patch in
+eco/eco1/ gives the RTL of release 1.4 (specification, section 3.5).
 
 4. Test access port
 ===================

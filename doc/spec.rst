@@ -140,6 +140,31 @@ voted, cleared and sent, so the output port always carries exactly W x H words
 for every field that started. The next field starts in fresh rows after it
 (section 8).
 
+3.5 Error counters
+------------------
+
+The count, phase and flag error counters of sections 3.2 and 3.3 are 8 bits
+wide, sit in the clk domain and are read in ERROR_COUNT (Myrtle-VFI interface,
+section 3). Only rst_n clears them. From release 1.4 each error counter
+saturates. It counts up to 255 and then holds 255 until rst_n, while the other
+two count on. The field counter read in FIELD_COUNT still wraps. The counters
+of each release are listed below.
+
+.. table:: Counters by release
+
+   ============  ====  ==================  ===========  ================
+   Counter       Bits  Register field      Release 1.3  From release 1.4
+   ============  ====  ==================  ===========  ================
+   count errors  8     ERROR_COUNT[7:0]    wraps        saturates at 255
+   phase errors  8     ERROR_COUNT[15:8]   wraps        saturates at 255
+   flag errors   8     ERROR_COUNT[23:16]  wraps        saturates at 255
+   fields sent   16    FIELD_COUNT[15:0]   wraps        wraps
+   ============  ====  ==================  ===========  ================
+
+The RTL in rtl/ is that of release 1.3, whose error counters wrap from 255 to
+0. The patch in eco/eco1/ gives the RTL of release 1.4, which the metal fix
+eco1 builds from the spare cells of the release 1.3 layout (section 18).
+
 4. Projection
 =============
 
@@ -474,6 +499,14 @@ domain alone has the effects below.
                  MBIST test is aborted and the core restarts as after rst_n. With no
                  test running, the core is not affected.
    ============  ======================================================================
+
+The snapshot registers of the APB side (STATUS[2:1], FIELD_COUNT and
+ERROR_COUNT) change only when a complete snapshot arrives. After rst_n alone
+they keep the last snapshot taken before the reset until the first snapshot
+after it arrives, a few cycles of each clock after the release. A read in the
+first pclk cycle after rst_n therefore returns the counts from before the
+reset, which from release 1.4 may be saturated. After presetn alone they read 0
+until the first snapshot arrives.
 
 No port accepts a transfer while the logic behind it is in reset.
 

@@ -32,7 +32,10 @@ FAIL as its last line of its own.
 
 Sign-off runs the bench in Verilator once for each entry of the design
 description, and adds +period_ns with the period of clk. A run is named after
-its plusargs (test=stalls,seed=2). The runs are listed below.
+its plusargs (test=stalls,seed=2). Run saturate belongs to the bench of
+release 1.4, which the patch of the metal fix eco1 gives, and only the design
+description of the patched copy under build/eco1 lists it. The runs are listed
+below.
 
 .. table:: Testbench runs
 
@@ -61,6 +64,9 @@ its plusargs (test=stalls,seed=2). The runs are listed below.
                                                       and unmapped addresses, then one field
    +test=test_mode        apb                         one field, all resets in test_mode with the core and APB on tck,
                                                       a field there, and a field after leaving test_mode
+   +test=saturate         none, streams built by      each error counter driven past 255 on 8 x 8 fields and
+                          the bench                   ERROR_COUNT read at 254, 255 and 259 events of each, then rst_n
+                                                      alone and counting from 0 again (release 1.4 only)
    =====================  ==========================  ==================================================================
 
 Run resets takes its four cases in turn. Between two cases every reset is
@@ -85,6 +91,15 @@ steps are given in the table below.
    reset_clear  the steps of core_reset, with fields that make a missed clear of word 0 of PF
                 bank 0 visible in the first output word after the release (section 4.1)
    ===========  ================================================================================
+
+Run saturate loads no case. It builds its own streams of 8 x 8 blocks and
+checks the output words for their number and their sof alone. Flag errors
+pass 255 first, then phase errors, then count errors, and ERROR_COUNT and
+FIELD_COUNT are read whenever one of the three reaches 254, 255 or 259
+events. rst_n is then asserted alone in the third block row of a field. The
+snapshot taken before the reset must still read 0x00ffffff while rst_n is low
+and in the first pclk cycle after it ends, and ERROR_COUNT must read 0 once
+the core is ready. The run takes 193,897 clk cycles.
 
 A selection with no such port (macro 14, or port B of a PF bank) must hold
 both ready outputs low for exactly 1,039 clk cycles, the length measured on
@@ -244,6 +259,56 @@ runs the bench in two states, where the memories start at all ones, and such
 a word loses every err compare. Run resets takes 31,089 clk cycles with the
 new case, against 24,393 before.
 
+4.2 Saturation compare of eco1
+------------------------------
+
+The saturation of release 1.4 rests on one compare for each counter
+(count_err_q != 8'hFF, and the same for phase_err_q and flag_err_q, in
+apb_regs). Sign-off's mutant draw on the patched copy does not reach it. In
+the function run eco1-function, trial, three of the 54 mutants in the report
+lie in apb_regs (the reset of flag_err_q, a bit of send_threshold_q and the
+slverr condition), and none on the three compares. Neither the design nor the
+sign-off command may change for this, so make eco1-mutants stands in for the
+draw on the compare.
+
+The check copies the patched RTL under build/eco1/mutants once for each
+mutant and changes one line of apb_regs in the copy by a sed edit, taken from
+the list in eco/eco1/mutants/saturation.txt. It then runs saturate of the
+patched bench on the copy in the project simulator, with the sources and
+options of make eco1-bench-bad, four runs at a time on one thread each. The
+unmutated copy runs first and must pass. An edit that does not change exactly
+one line, and a run that ends without the bench's verdict line (a compile
+error, a crash or the 300 s time-out), fail the check. Every mutant must make
+the bench fail, and the check then ends on ECO1_MUTANTS PASS: 12 of 12
+killed. These mutants are not counted in sign-off's mutant figures.
+
+The twelve mutants and the first failing read of each in the trial are listed
+below. The errors column gives the count, phase and flag events at the read.
+
+.. table:: Mutants of the saturation compare, make eco1-mutants
+
+   =================  ========================  ==============  ============  ============
+   Mutant             Compare after the edit    Errors at read  Read          Expected
+   =================  ========================  ==============  ============  ============
+   count_removed      1'b1                      259, 304, 340   0x00ffff03    0x00ffffff
+   phase_removed      1'b1                      176, 259, 299   0x00ff03b0    0x00ffffb0
+   flag_removed       1'b1                      106, 153, 259   0x0003996a    0x00ff996a
+   count_inverted     count_err_q == 8'hFF      2, 0, 0         0x00000000    0x00000002
+   phase_inverted     phase_err_q == 8'hFF      104, 150, 254   0x00fe0068    0x00fe9668
+   flag_inverted      flag_err_q == 8'hFF       104, 150, 254   0x00009668    0x00fe9668
+   count_limit_254    count_err_q != 8'hFE      255, 302, 338   0x00fffffe    0x00ffffff
+   phase_limit_254    phase_err_q != 8'hFE      172, 255, 297   0x00fffeac    0x00ffffac
+   flag_limit_254     flag_err_q != 8'hFE       104, 150, 255   0x00fe9668    0x00ff9668
+   count_limit_bit_7  count_err_q != 8'h7F      172, 254, 297   0x00fffe7f    0x00fffeac
+   phase_limit_bit_4  phase_err_q != 8'hEF      172, 254, 297   0x00ffefac    0x00fffeac
+   flag_limit_bit_1   flag_err_q != 8'hFD       104, 150, 254   0x00fd9668    0x00fe9668
+   =================  ========================  ==============  ============  ============
+
+make eco1-mutants-bad runs the check on two edits that it must reject: one
+that matches no line, and the limit written as 8'd255, which changes nothing
+and survives. It passes only when the check ends on ECO1_MUTANTS FAIL: 0 of 2
+killed, with those two lines.
+
 5. Runs of record
 =================
 
@@ -265,6 +330,15 @@ The figures in this document come from the runs below.
                                            Mutants: 29 of 30 and 19 of 20 caught, mutant 9 by
                                            test=resets, survivors 0 and 97. The workload run kept its
                                            stimulus signature, and run resets took 31,089 clk cycles
+   eco1-function, trial: sign-off          design, bench, coverage and mutants pass. Bench: 12 runs,
+   function run on the patched copy of     17.4 s of simulation on a shared machine, field_cycles
+   release 1.4                             498741, and run saturate 193,897 clk cycles. Both stalls runs
+                                           kept the signatures of section 3. Coverage: 99.38 % of lines
+                                           and 99.43 % of branches. Mutants: 29 of 30 and 19 of 20
+                                           caught, survivors 0 and 97, none on the saturation compare
+   make eco1-mutants, eco1-mutants-bad,    the unmutated copy passes and 12 of 12 mutants are killed,
+   trial                                   in 64 s on four threads of a shared machine. The bad twin
+                                           fails as it must, in 31 s
    make formal-tap, formal-tap-bad,        proofs pass, bad twins fail as they must
    formal-mbist, formal-mbist-bad
    make bench-seeds, bench-seeds-bad,      signatures as in section 3
@@ -274,5 +348,5 @@ The figures in this document come from the runs below.
 Sign-off's gate-level runs of the bench (gatesim, every run on the
 synthesis netlist and the routed netlist) passed 22 of 22 items on both
 benches, on the layout of run signoff-2. Run release-1 repeats the sign-off
-checks of this document on its own build, and CI runs the seed check and
-the two proofs on every landing.
+checks of this document on its own build, and CI runs the seed check, the
+two proofs, and eco1-mutants with its bad twin on every landing.
