@@ -206,3 +206,37 @@ below changed the plan before work began.
                    extraction came after the views, and committed  runs and the fill check; every corner runs
                    SDF would be routed-netlist delays.             with and without fill; SDF is a built view.
    ====  ========  ==============================================  ==============================================  =====================================
+
+1.6 Review of the release 1.4 plan
+----------------------------------
+
+The plan for release 1.4, the three error counters of ERROR_COUNT made to
+saturate at 255 by a metal-only fix on the spare cells of the release 1.3
+layout, was reviewed against the requirements, the released RTL, the
+specification, the integration notes and the sign-off configuration. Each
+finding below changed the plan before work began.
+
+.. table:: Release 1.4 review
+
+   ====  ========  ==============================================  ==============================================  =====================================
+   Id    Severity  Failing case                                    Fix                                             Covered by
+   ====  ========  ==============================================  ==============================================  =====================================
+   E1    high      Naming Metal2 to Metal5 and Via1 to Via4 as     The frozen check keeps ports, placement, base   frozen check of myrtle_vfi_eco1;
+                   frozen layers fails on the first new via and    layers, clock tree, pins, pin order and         eco1-xor against the release 1.3
+                   on every redrawn fill shape, while Metal1 and   outline, with TopVia1 and TopMetal1 as layers.  GDS, and eco1-xor-bad (one Metal1
+                   the top layers go uncompared. Metal1 cannot     A GDS comparison with release 1.3 holds Metal1  shape moved must fail)
+                   be named either, since each via is filed        and the front-end fill drawn outside the DEF.
+                   under every layer it spans.
+   E2    high      A bound of nets_rerouted at the mapped nets     The mapping derives the bound as mapped nets,   goals of myrtle_vfi_eco1 (63);
+                   fails: each used group gives up tie nets, the   cut tie nets and the fill. Held nets go back    eco1-rerouted lists the nets from
+                   fill counts as a net, and a held net left as    to their regular wiring before the splice, and  both DEFs and eco1-rerouted-bad (one
+                   special wiring is read back with a width.       the list of changed nets must equal the fix's.  wire moved outside the fix) fails
+   E3    medium    A gate-by-gate mapping needs 18 NAND2 from 9    The mapping reuses a carry of the low bits      eco/eco1/mapping.tsv, checked
+                   groups, but only about two groups lie within    where the netlist has one, forms event AND NOT  against each rebuild by eco1-map;
+                   400 um of the counters, beyond the 2 x 400 um   full in one aoi21, takes oai21 and aoi21 as     spare-report with the mapping; the
+                   detour that the timing budget allows            NAND2 with a tied input, and lists each pin's   counter endpoint table
+                   (spec 18.3).                                    group and distance within 400 um.
+   E4    low       The release bars' record check needs rows of    myrtle_vfi_eco1 runs once with --record and     run eco1-record ahead of run
+                   the new configuration in the run table, so the  its rows are committed before the release run.  release-6
+                   first release run of the fix cannot pass.
+   ====  ========  ==============================================  ==============================================  =====================================
