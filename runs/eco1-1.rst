@@ -52,8 +52,8 @@ three route attempts below, at four threads, decided the stage.
    Attempt  Result                                     Change that followed
    =======  =========================================  ==============================================
    1        DRT-0073: no access point for              spare_29_oai21_0 left out of the mapping
-            spare_29_oai21_0/Y, shut in by held Metal2 (eco/eco1/excluded_spares.tsv); the flag
-            wiring                                     counter's NAND2 of bits 6 and 7 moved to
+            spare_29_oai21_0/Y, shut in by held        (eco/eco1/excluded_spares.tsv); the flag
+            Metal2 wiring                              counter's NAND2 of bits 6 and 7 moved to
                                                        spare_29_aoi21_0
    2        routed with 0 violations and 0 antenna     the held wiring is dropped before the DEF is
             violations, then write_def stopped on      written; the splice takes only the changed
