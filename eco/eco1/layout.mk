@@ -5,7 +5,7 @@
 # The release layout in build/flow is rebuilt from the unchanged RTL, constraints and flow. The fix maps the
 # saturating counters onto its spares, routes the changed nets on held wiring, splices them into the release DEF
 # and writes the final views of the fixed layout into build/eco1/flow.
-ECO1_BASE     := build/flow
+ECO1_BASE     := $(BASE_FLOW)
 ECO1_FLOW     := build/eco1/flow
 ECO1_MAP      := $(ECO1_FLOW)/map
 ECO1_ROUTE    := $(ECO1_FLOW)/route
@@ -60,8 +60,6 @@ $(ECO1_FLOW)/final.odb: $(ECO1_FLOW)/spliced.odb FORCE
 	    $(call STAGE_ENV,$<) $(PNR_RUN) flow/final.tcl)
 	@cat $(REPORTS)/final_slack.txt
 
-$(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v: $(ECO1_FLOW)/final.odb
-
 $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.odb FORCE
 	$(call stage,eco1_gds,$<.sha256 flow/gds.py,\
 	    $(PYTHON_EXE) flow/gds.py $(ECO1_FLOW)/final.def $@)
@@ -108,6 +106,7 @@ eco1-counter-slack: $(ECO1_FLOW)/final.gds
 	    > $(ECO1_SLACK)/$$0/$$2_$$3.log 2>&1 || { tail -n 5 $(ECO1_SLACK)/$$0/$$2_$$3.log; exit 255; }'
 	python3 scripts/endpoint_table.py --before $(ECO1_SLACK)/base --after $(ECO1_SLACK)/eco1 --registers 24 \
 	    --title "Counter endpoint slack" --run "$(or $(DOC_RUN),not named)" --out $(ECO1_SLACK)/counter_slack.rst
+	$(if $(DOC_RUN),cp $(ECO1_SLACK)/counter_slack.rst doc/generated/eco1_counter_slack.rst)
 
 # ---- Rerouted nets ----------------------------------------------------------------------
 # The frozen check counts the nets whose wiring changed. This lists them from the two DEFs, holds the list to the

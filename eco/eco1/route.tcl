@@ -90,52 +90,108 @@ global_route -congestion_report_file $out_dir/congestion.rpt
 write_guides $out_dir/guides.txt
 
 # ---- Fill cut-back --------------------------------------------------------------
-# Fill on Metal2 to Metal5 leaves each guide of a changed net, with the largest space that fill keeps to other
-# shapes as margin, so that the new wires never meet it and the redrawn fill keeps its spacing.
+# The router may leave a guide's layer for the one next to it, so fill on every layer from Metal2 to Metal5 leaves
+# each guide of a changed net, with the largest space that fill keeps to other shapes as margin.
+set fill_layers {Metal2 Metal3 Metal4 Metal5}
 set margin [expr {round(1.0 * $dbu)}]
 set channel [open $out_dir/guides.txt]
-set guides {}
+set areas {}
 while {[gets $channel line] >= 0} {
     if {[llength $line] == 5 && [string is integer [lindex $line 0]]} {
         lassign $line x0 y0 x1 y1 layer
-        if {$layer in {Metal2 Metal3 Metal4 Metal5}} {
-            lappend guides [list $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
-                                        [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        if {$layer in $fill_layers} {
+            foreach name $fill_layers {
+                lappend areas [list $name [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                                          [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+            }
         }
     }
 }
 close $channel
 
-set cut 0
-set cut_areas [open $out_dir/cut_areas.tsv w]
-foreach guide $guides { puts $cut_areas [join $guide \t] }
-close $cut_areas
-foreach fill [$block getFills] {
-    set layer [[$fill getTechLayer] getName]
-    if {$layer ni {Metal2 Metal3 Metal4 Metal5}} { continue }
-    set rect [$fill getRect]
-    foreach guide $guides {
-        lassign $guide name x0 y0 x1 y1
-        if {$name eq $layer && [$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
-            odb::dbFill_destroy $fill
-            incr cut
-            break
+# Fill shapes of a layer that meet any of the boxes, found through a grid of 20 um cells
+proc cut_fills {boxes} {
+    set cell [expr {20 * $::dbu}]
+    set grid {}
+    foreach box $boxes {
+        lassign $box name x0 y0 x1 y1
+        for {set gx [expr {$x0 / $cell}]} {$gx <= $x1 / $cell} {incr gx} {
+            for {set gy [expr {$y0 / $cell}]} {$gy <= $y1 / $cell} {incr gy} {
+                dict lappend grid "$name,$gx,$gy" [list $x0 $y0 $x1 $y1]
+            }
         }
     }
+    set cut 0
+    foreach fill [$::block getFills] {
+        set layer [[$fill getTechLayer] getName]
+        if {$layer ni $::fill_layers} { continue }
+        set rect [$fill getRect]
+        set hit 0
+        for {set gx [expr {[$rect xMin] / $cell}]} {!$hit && $gx <= [$rect xMax] / $cell} {incr gx} {
+            for {set gy [expr {[$rect yMin] / $cell}]} {!$hit && $gy <= [$rect yMax] / $cell} {incr gy} {
+                if {![dict exists $grid "$layer,$gx,$gy"]} { continue }
+                foreach box [dict get $grid "$layer,$gx,$gy"] {
+                    lassign $box x0 y0 x1 y1
+                    if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            odb::dbFill_destroy $fill
+            incr cut
+        }
+    }
+    return $cut
 }
-puts "fill shapes cut back: $cut"
+
+puts "fill shapes cut back: [cut_fills $areas]"
 
 # ---- Detailed route -------------------------------------------------------------
 detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -verbose 1
 check_antennas -report_file $out_dir/antennas.txt
 
+# ---- Fill clear of the new wires ----------------------------------------------------
+# Fill that still lies within 1 um of a new wire or via on its layer goes too, wherever the router took the
+# wire. A via counts with its whole outline on both of its layers.
+set clear {}
+set shape [odb::dbShape]
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} { continue }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+            if {$layer ni $fill_layers} { continue }
+            lappend clear [list $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+}
+puts "fill shapes cleared of new wires: [cut_fills $clear]"
+set areas [concat $areas $clear]
+
+set cut_areas [open $out_dir/cut_areas.tsv w]
+foreach area $areas { puts $cut_areas [join $area \t] }
+close $cut_areas
+
 # ---- Fill redraw ----------------------------------------------------------------
 # The flow's fill rules, one layer at a time over that layer's cut-back areas. Shapes in place, held wiring
 # included, count as blockages.
 set before [llength [$block getFills]]
-foreach guide $guides {
-    lassign $guide name x0 y0 x1 y1
+foreach area $areas {
+    lassign $area name x0 y0 x1 y1
     density_fill -rules $out_dir/fill_rules_$name.json \
         -area [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
