@@ -487,31 +487,47 @@ own-checks: $(call built,$(FLOW_DIR)/final.gds)
 	$(MAKE) --no-print-directory fill-layers density-table fill-timing || failed=1; \
 	exit $$failed
 
-# The base layout, then the metal fix eco1, each with its views and patterns rebuilt, the sign-off command and the
-# project's own checks, and the GDS comparison of eco1 with release 1.3. The base's own checks are skipped while
-# its GDS and routed netlist equal those of release 1.3, whose checks passed in run release-5. SIGNOFF_FLAGS goes
-# to both sign-off runs, and SIGNOFF_FLAGS=--record renews their rows in runs/signoff.csv.
+# The base layout and the metal fix eco1, each with its views and patterns rebuilt, the sign-off command and the
+# project's own checks, and the GDS comparison of eco1 with release 1.3. The two sign-off runs and the own checks
+# go side by side, each with its own log and the timed runs six at once, and the rerouted-net list reads the fix's
+# sign-off report at the end. The base's own checks are skipped while its GDS and routed netlist equal those of
+# release 1.3, whose checks passed in run release-5. SIGNOFF_FLAGS goes to both sign-off runs, and
+# SIGNOFF_FLAGS=--record renews their rows in runs/signoff.csv.
 $(if $(and $(filter signoff,$(MAKECMDGOALS)),$(LAYOUT_TAG)),$(error make signoff judges every layout; run it without LAYOUT))
+
+SIGNOFF_LOGS       := build/signoff_logs
+SIGNOFF_TIMED_JOBS ?= 6
 
 signoff: $(FLOW_DIR)/final.gds
 	@failed=0; \
 	$(MAKE) --no-print-directory views || failed=1; \
 	$(MAKE) --no-print-directory tester-patterns || failed=1; \
-	signoff run $(SIGNOFF_FILE) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff_full || failed=1; \
-	if sha256sum --quiet --check $(RELEASE_SUMS) > /dev/null 2>&1; then \
-	    echo "signoff: the base GDS and routed netlist equal release 1.3's, its own checks stand from run release-5"; \
-	else \
-	    $(MAKE) --no-print-directory own-checks || failed=1; \
-	fi; \
 	$(MAKE) --no-print-directory eco1-source || failed=1; \
 	$(MAKE) --no-print-directory LAYOUT=eco1 eco1-synth || failed=1; \
 	$(MAKE) --no-print-directory LAYOUT=eco1 views || failed=1; \
 	$(MAKE) --no-print-directory LAYOUT=eco1 tester-patterns || failed=1; \
-	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/eco1/signoff_full || failed=1; \
-	$(MAKE) --no-print-directory LAYOUT=eco1 own-checks || failed=1; \
-	$(MAKE) --no-print-directory eco1-xor eco1-xor-bad || failed=1; \
-	$(MAKE) --no-print-directory LAYOUT=eco1 eco1-rerouted eco1-rerouted-bad eco1-counter-slack || failed=1; \
-	$(MAKE) --no-print-directory eco1-mutants eco1-mutants-bad || failed=1; \
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
+	echo "signoff: sign-off runs in $(SIGNOFF_LOGS)/signoff*.log, own checks in $(SIGNOFF_LOGS)/checks.log"; \
+	signoff run $(SIGNOFF_FILE) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff_full \
+	    > $(SIGNOFF_LOGS)/signoff.log 2>&1 & base_lane=$$!; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/eco1/signoff_full \
+	    > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & eco1_lane=$$!; \
+	{ status=0; \
+	  if sha256sum --quiet --check $(RELEASE_SUMS) > /dev/null 2>&1; then \
+	      echo "signoff: the base GDS and routed netlist equal release 1.3's, its own checks stand from run release-5"; \
+	  else \
+	      $(MAKE) --no-print-directory own-checks || status=1; \
+	  fi; \
+	  $(MAKE) --no-print-directory LAYOUT=eco1 own-checks TIMED_JOBS=$(SIGNOFF_TIMED_JOBS) || status=1; \
+	  $(MAKE) --no-print-directory eco1-xor eco1-xor-bad || status=1; \
+	  $(MAKE) --no-print-directory eco1-mutants eco1-mutants-bad || status=1; \
+	  $(MAKE) --no-print-directory LAYOUT=eco1 eco1-counter-slack || status=1; \
+	  exit $$status; } > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks_lane=$$!; \
+	wait $$base_lane || failed=1; \
+	wait $$eco1_lane || failed=1; \
+	wait $$checks_lane || failed=1; \
+	cat $(SIGNOFF_LOGS)/signoff.log $(SIGNOFF_LOGS)/signoff_eco1.log $(SIGNOFF_LOGS)/checks.log; \
+	$(MAKE) --no-print-directory LAYOUT=eco1 eco1-rerouted eco1-rerouted-bad || failed=1; \
 	exit $$failed
 
 signoff-timing: $(FLOW_DIR)/final.gds
