@@ -106,7 +106,6 @@ eco1-counter-slack: $(ECO1_FLOW)/final.gds
 	    > $(ECO1_SLACK)/$$0/$$2_$$3.log 2>&1 || { tail -n 5 $(ECO1_SLACK)/$$0/$$2_$$3.log; exit 255; }'
 	python3 scripts/endpoint_table.py --before $(ECO1_SLACK)/base --after $(ECO1_SLACK)/eco1 --registers 24 \
 	    --title "Counter endpoint slack" --run "$(or $(DOC_RUN),not named)" --out $(ECO1_SLACK)/counter_slack.rst
-	$(if $(DOC_RUN),cp $(ECO1_SLACK)/counter_slack.rst doc/generated/eco1_counter_slack.rst)
 
 # ---- Rerouted nets ----------------------------------------------------------------------
 # The frozen check counts the nets whose wiring changed. This lists them from the two DEFs, holds the list to the
