@@ -1,191 +1,203 @@
 .. ===========================================================================
-.. release_notes.rst : release 1.3 of the block
+.. release_notes.rst : release 1.4 of the block
 .. ===========================================================================
 
 ==================================
-Myrtle-VFI release 1.3
+Myrtle-VFI release 1.4
 ==================================
 
 1. Release
 ==========
 
-Release 1.3 delivers the layout of release 1.2 with its tester pattern files
-simulated on the routed netlist with the layout's delays and the cells'
-timing checks, at the slow and fast corners, with and without the metal
-fill. The RTL, the bench and its cases, the layout and the patterns are
-those of release 1.2: the GDS and the routed netlist have the checksums of
-release 1.2. The release is commit 7851e30. ``make signoff THREADS=8
+Release 1.4 makes the three error counters of ERROR_COUNT saturate at 255
+and hold there until rst_n, in place of wrapping at 256. FIELD_COUNT still
+wraps, and nothing else in the function changes. The change is a metal-only
+fix, eco1, on the spare cells of the release 1.3 layout (integration notes,
+section 8). The RTL, constraints and flow scripts are those of release 1.3,
+so that the build first rebuilds the release 1.3 layout, and the fix is a
+patch and a scripted stage on that database. The RTL of release 1.4 is the
+RTL of rtl/ with the patch in eco/eco1/ applied.
+
+The release is commit 05e71c2. ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` was run on a clean checkout of that commit with an
-empty build folder (run release-5). It rebuilt synthesis, layout, views,
-tester patterns and delay files, the sign-off command gave SIGNOFF PASS
-(32 checks passed) with its release bars and nothing pending in the release
-configuration, and every one of the project's own checks in the same target
-passed, the 64 timed runs, the annotation check, the crossing runs, the
-tester margins and their bad cases among them (exit code 0, 106
-minutes).
+empty build folder (run release-6). It rebuilt the release 1.3 layout with
+release 1.3's checksums and the fix on it, and the sign-off command gave
+SIGNOFF PASS with its release bars and nothing pending for both
+configurations, myrtle_vfi (32 checks) and myrtle_vfi_eco1 (33 checks).
+Every one of the project's own checks passed on the fixed layout in the
+same target (exit code 0, 86 minutes). The base layout equals release 1.3
+by checksum, so its own checks stand from run release-5.
 
-Releases 1.2, 1.1 and 1.0 stay as described in Myrtle-VFI release 1.2,
-Myrtle-VFI release 1.1 and Myrtle-VFI release 1.0, and are rebuilt by
-checking out commits a2b498a, 86a6125 and ab8ce6d.
+Releases 1.3, 1.2, 1.1 and 1.0 stay as described in their release notes,
+and are rebuilt by checking out commits 7851e30, a2b498a, 86a6125 and
+ab8ce6d.
 
-2. Changes from release 1.2
+2. Changes from release 1.3
 ===========================
 
-The layout, netlists and patterns are unchanged. The flow has one new stage
-and the checks one new set.
+The change and the way it is made are listed below.
 
-Parasitics stage
-   The final layout is extracted once as routed and once with its metal fill
-   counted as grounded metal, at the slow and fast corners, in one stage
-   ahead of the views. The views, the SDF writer, the timed runs and the fill
-   timing check read it, so a clean build makes everything in order. The
-   views are byte-identical to those of release 1.2.
+Saturating error counters
+   Each of the count, phase and flag error counters saturates at 255 and
+   holds until rst_n (interface description, section 3). A new bench case
+   drives each error kind past 255, the three interleaved, reads
+   ERROR_COUNT at 254, 255 and beyond, and asserts rst_n alone in
+   mid-traffic. It fails on the release 1.3 RTL. Every earlier case passes
+   unchanged, since none reached 255 errors.
 
-Delay files
-   The STA writes one SDF file a corner and fill state from the routed
-   netlist and that extraction (integration notes, section 1.6). The files
-   are built views like the SPEF, listed with their sums in section 3.
+Mapping onto the spares
+   Each counter's registers, event net and next-state cone were found by
+   query on the routed database. Synthesis folded the event into the
+   incrementer's carry, so no net holds the AND of the low bits alone, and
+   full is built from the eight register outputs: four NAND2, two NOR2, an
+   inverter on the event and one aoi21 that gives event AND NOT full and
+   replaces the event at the cone's loads. The 24 gates are 8 nand2, 3
+   oai21 and 1 aoi21 used as NAND2 with one input left tied, 6 nor2, 3 inv
+   and 3 aoi21, from groups 10, 19, 20 and 29, each within 308.2 um of the
+   cells it joins (eco/eco1/mapping.tsv).
 
-Timed pattern simulation
-   Every pattern file runs with the kit's cell models and timed SRAM models,
-   negative timing-check limits acting and every violation reported (test
-   description, section 14). A run passes only with the file passed, no
-   violation and every SDF entry applied. The only checks left out are the
-   data checks of the seven synchronisers' first stages and the recovery and
-   removal checks of both stages of the two reset synchronisers, generated
-   from the netlist and held against the constraints.
+Route on held wiring
+   The edits are made in a scratch session of the release DEF in which every
+   unchanged net is held as special wiring. Only the 62 changed nets are
+   routed, the Metal2 to Metal5 fill is cut back inside their guides and
+   cleared around every new wire, then redrawn there with the flow's rules,
+   and the changed nets, their vias and the fill are spliced into the
+   release DEF. Every other net's entry in the final DEF equals
+   release 1.3's line by line.
 
-Annotation check
-   Every SDF entry and every specify item of the models is matched by the
-   SDF annotation rules and agreed with the simulator's counts. Only the
-   rising delay of the flip-flops' reset path stays at its model default,
-   with its reason.
+Sign-off configuration of the fix
+   signoff/myrtle_vfi_eco1.toml holds the release's limits, its modes and
+   corners, a [frozen] table with the rebuilt release 1.3 DEF as its start,
+   and goals of no added, removed, moved or resized cell and at most 63
+   rerouted nets. Its own committed views and patterns are in views/eco1
+   and patterns/eco1.
 
-Crossings
-   The MBIST run request (tck to clk), the end of the test (busy and done,
-   clk to tck) and the core reset release are each placed 20 ps before and
-   after their first stage's check window, at both corners. Every run passes
-   and the output moves exactly one capturing cycle.
+Checks of the fix
+   A GDS comparison with release 1.3 holds Metal1 and every front-end layer,
+   which the frozen check cannot judge. A list of the rerouted nets from both
+   DEFs is held to the nets of the fix and to the frozen check's count.
+   Twelve mutants of the saturation compare are each killed by the new
+   case, since the sign-off command's draw does not reach the compare. Every
+   own check of release 1.3 runs on the fixed layout with LAYOUT=eco1.
 
-Tester margins
-   Each file's inputs and outputs are timed from the port edges of its
-   timeset against the register pins and the strobe, with and without the
-   5% derate, and the drive and strobe lie inside the constraints' windows.
+3. Layout
+=========
 
-Worst-path guard
-   The worst-path target compares the sign-off run's checksum of the DEF it
-   extracted with the layout's, in place of file dates.
+The masks that change are Via1 to Via4 and Metal2 to Metal5, with their
+fill. The comparison of the two GDS files gave the differences below (run
+release-6). Every other layer, Activ and GatPoly with their fill, Metal1,
+TopVia1 and TopMetal1 among them, shows no difference.
 
-3. Views
-========
+.. table:: Changed masks of release 1.4
 
-The views of release 1.2 are unchanged, with the sums in its release notes,
-section 3. The delay files are new, and built only.
+   =========  ========================  =======================
+   Layer      Drawn difference (um2)    Fill difference (um2)
+   =========  ========================  =======================
+   Via1       2.00                      none
+   Metal2     423.96                    10,531.30
+   Via2       11.83                     none
+   Metal3     759.33                    12,213.58
+   Via3       3.55                      none
+   Metal4     542.93                    13,368.15
+   Via4       2.39                      none
+   Metal5     595.49                    13,423.39
+   =========  ========================  =======================
 
-The delay files are listed below with their SHA-256 sums (run release-5).
-They are built by ``make tester-sdf`` and not kept (integration notes,
-section 1.6).
+The abstract (LEF) and the constraints of the views equal release 1.3's. The
+timing models differ in value only, with the same pins, arcs and tables.
+The new wires add coupling capacitance to their neighbours: 394 nets change
+capacitance in the plain slow extraction, the mapped nets most. Clock nets
+beside the new wires gain up to 10 fF, the tck tree's root 8 fF (14%), which
+moves the model's arcs by up to 15 ps at the slow corner, 21 ps at the
+typical and 12 ps at the fast one, the tck and clk arcs most. The timing
+model check holds every arc within 0.23 of its limit, as for release 1.3.
 
-.. table:: Delay files of release 1.3 (run release-5)
+The checksums of the fixed layout are listed below (run release-6). The
+views of release 1.4 are in views/eco1.
 
-   ================  ======================================  ================================================================
-   File              Delays                                  SHA-256
-   ================  ======================================  ================================================================
-   plain_slow.sdf    slow, layout as routed                  edd8f47e03698e1f4260b1af66af065bdfc1287ea1b3ca49015cd18f59b07f8e
-   filled_slow.sdf   slow, fill counted as grounded metal    702e3f005ed9893e9e14cda61f653fb1cc7b9e4398f813209c03200b35673a83
-   plain_fast.sdf    fast, layout as routed                  5f0ce36c03f38c97a8f95f171f15b4aa294595bb3604c7d3745ef7d5abccce39
-   filled_fast.sdf   fast, fill counted as grounded metal    3fb667ee098bc35571be74b128352de501baca656115374d62da4471c7260b88
-   ================  ======================================  ================================================================
+.. table:: Checksums of release 1.4 (run release-6)
 
+   ============================  ================================================================
+   File                          SHA-256
+   ============================  ================================================================
+   GDS                           3a5372ba7ac3430e7315c09489ab51409b3fa0e4ac7bf9099f51f51216cd30b1
+   DEF                           d35d556864ad7c495321926fafc9cbe794f51e860cbc1cbfb8e2eee3c84e4887
+   routed netlist                3e8cce8294180897be8b8ca0e48afc7bdd209527b1fa6ab44fb8f251c19b51c3
+   synthesis of the patched RTL  b0aa59b3e53c519170ffc69e2a773a056842dcdd9e0afd264477d7ab8e74000c
+   SDF, slow, as routed          4a16b1e9c5f17e7dcefc0ec247eb780402df24cd802e134f6eac996f3989fc7c
+   SDF, slow, with fill          6a6c59ea55bc8bbb5e8a6cf691e25475f8e9536bf67b91e1bf21cd0d2fb326f2
+   SDF, fast, as routed          68270905e422cb4540407ecbd49f263d274a287896a9bd65fd83f0110323097f
+   SDF, fast, with fill          38e3b4585d355168e58d20cc86fd33324e24f7c675abbc3385994eea6afaa8ab
+   ============================  ================================================================
 
 4. Results
 ==========
 
-The results of the timed simulation in run release-5 are listed below. The
-sign-off figures are those of release 1.2 (its release notes, section 4).
+The results of run release-6 on the fixed layout are listed below.
 
-.. table:: Timed simulation of release 1.3 (run release-5)
+.. table:: Results of release 1.4 (run release-6)
 
    ===============================  ===================================================================
    Check                            Result
    ===============================  ===================================================================
-   Timed runs                       64 of 64 pass with no timing violation and every SDF entry
-                                    applied: 16 files, slow and fast, with and without fill
-   Run time                         807 s for the set at twelve runs at once (6,231 s of
-                                    simulation): macro_test 726 to 805 s, chain_flush 88 to 103 s,
-                                    the MBIST files 30 to 75 s
-   Annotation check                 passes in all four cases: 38,593 cells, 382,085 to 382,095
-                                    entries applied, 6,075 defaults (6,039 flip-flop reset-path
-                                    rises on the reasoned list, 36 entries of the checks left out)
-   Checks left out                  11: the D-pin checks of 7 synchronisers' first stages, the
-                                    recovery and removal of both stages of 2 reset synchronisers
-   Crossings                        run request, end of test (busy and done) and core reset, at
-                                    both corners: every run passes, every input within 3.2 ps of
-                                    its place, every output one capturing cycle apart
-   Tester margins                   inputs +8.32 ns (+8.16 with the derate, scan_in[6] hold at the
-                                    slow corner with fill), outputs +11.42 ns (+11.24, scan_out[1])
-   Bad cases                        cut period: setup row at u_pf_rmw_6.g_slot[1].held_addr[2]; PF3
-                                    read +1.70 ns: mbist_macro03 fails on 10 compares; race at chain 0
-                                    register 100: 747 rows and 746 mismatches; SDF without PF3 and
-                                    without the BIST-clock read: annotation fails; constraints
-                                    without the crossings' false paths: list fails; early runs as
-                                    late ones: judge fails; moved timesets: margins fail
+   Sign-off, myrtle_vfi_eco1        SIGNOFF PASS, 33 checks: setup +0.328 ns, hold +0.033 ns, IR drop
+                                    0.32%, DRC and LVS clean, frozen 9 of 9 with 0 cells added,
+                                    removed, moved or resized and 63 nets rerouted
+   Rerouted nets                    the 62 nets of the fix and the fill, equal to the frozen count
+   GDS comparison                   only Via1 to Via4 and Metal2 to Metal5 differ; bad copies with
+                                    one Metal1 shape moved and one Activ fill shape removed fail
+   Scan, MBIST, macro test          8 of 8 chains, 20 of 20 ports, 87 patterns on 20 ports
+   Tester patterns                  16 of 16 on the routed netlist; 64 of 64 timed runs with no
+                                    violation (850 s at six runs at once); annotation, crossings
+                                    and timing faults as for release 1.3
+   Tester margins                   inputs +8.30 ns (+8.14 with the derate), outputs +11.40 ns
+                                    (+11.21)
+   Fill timing                      setup +0.124 ns, hold +0.028 ns with fill
+   Spare report                     51 groups, 24 spares in use as mapped, every other input tied
+   Compare mutants                  12 of 12 killed by the saturate case
    ===============================  ===================================================================
 
+The slack of the 24 counter registers before and after the fix, in every
+mode at both corners, is tabled in doc/generated/eco1_counter_slack.rst
+(run release-6). The least setup slack of a counter register falls from
++4.636 to +3.883 ns (phase_err_q[7], slow), through the event nets' detour
+to the spares, and the least hold slack stays at +0.085 ns
+(count_err_q[7], fast).
 
 5. Known weaknesses
 ===================
 
-The weaknesses of releases 1.0 to 1.2 still hold (their release notes,
-section 5), but for the worst-path guard, which now compares content.
-Release 1.3 adds the weaknesses below.
+The weaknesses of releases 1.0 to 1.3 still hold (their release notes,
+section 5). Release 1.4 adds the weaknesses below.
 
-No derate in the timed runs
-   The SDF writer carries no on-chip variation derate, so the timed runs use
-   each corner's nominal delays. The derate is applied only to the tester
-   margins, whose least value is +8.16 ns with it. Sign-off's STA
-   covers the derate for every path.
+No carry reused
+   The incrementer's carries include the event, so none can form full
+   without a loop through the new gate, and full takes six gates a counter.
 
-Unbracketed busy rise
-   The busy flag rises three core cycles after the MBIST run request is
-   taken, about 25 ns from the tck edges on either side, and neither the core
-   clock's start nor a period near 118.8 MHz moves it onto a tck edge, so
-   that crossing is not bracketed. The end of the test is bracketed with the
-   core period trimmed by about 4 ps (118.74 MHz), since the start alone
-   moves it by at most one core period.
+A spare left out by access
+   spare_29_oai21_0's output has no access point under the held Metal2
+   wiring of its neighbours, so the mapping leaves it out with that reason.
+   The held wiring that makes the fix safe also shuts in some spare pins,
+   which only a route attempt reveals.
 
-Settle before the first vector
-   The timed runs hold every pin low, with the resets asserted and the
-   clocks stopped, for 50 ns before the first vector. Without it, the first
-   tck edge and the core clock's first edges reach registers while their
-   nets leave the simulator's unknown start, and a setup row at the TAP's
-   state register appears at 2.5 ns. A tester holds the pins before a
-   pattern, so the files are unchanged.
+Mutant draw
+   The sign-off command's mutant draw on the patched RTL does not reach the
+   saturation compare. Twelve own mutants of the compare stand in, each
+   killed by the saturate case.
 
-Planted race as a setup row
-   With negative limits the check window of a scan register's SCD pin lies
-   wholly before the clock edge, and at the fast corner it is 28 ps wide. The
-   planned race, the earliest change plus the hold limit and 0.1 ns, put the
-   new bit clear of the window: the register took it with no row, and the
-   chain failed with 746 mismatches. The bad case therefore places the
-   change in the middle of the window; the simulator reports such a
-   violation as a setup row, since the data changes before the edge.
+Coupling to the clock nets
+   New wires run beside clock nets and add up to 10 fF to them, 8 fF to the
+   tck tree's root. Every mode still meets timing, and the timing models
+   carry the change.
 
-Infeasible negative limits
-   At the slow corner the simulator reports, for each SRAM, one set of
-   negative limits that no single delay of the shared delayed clock meets.
-   It reports no limit made looser than its own, so those checks are at
-   least as strict as the Liberty's, and no run violated them.
-
-SRAM models
-   The SRAMs' timed models are the kit's behavioural models with a specify
-   block. Their checks report violations but their notifier is not
-   connected to the memory, so a violated SRAM check never turns the memory
-   unknown; the report catches it.
+Density run
+   The sign-off command's density configuration of the fix had not finished
+   on the fixed GDS when this release was written. The project's density
+   table passes every rule on it but TopMetal2's global minimum.
 
 6. Not delivered
 ================
 
-As in release 1.2: no stuck-at pattern set and no fault coverage of the
-standard-cell logic (test description, section 5.1), and no ECO stage
-(integration notes, section 8).
+As in release 1.3: no stuck-at pattern set and no fault coverage of the
+standard-cell logic. ATPG for release 1.4 must read the routed netlist of
+release 1.4 (test description, section 5.1).
