@@ -155,6 +155,8 @@ The results of run release-6 on the fixed layout are listed below.
    Fill timing                      setup +0.124 ns, hold +0.028 ns with fill
    Spare report                     51 groups, 24 spares in use as mapped, every other input tied
    Compare mutants                  12 of 12 killed by the saturate case
+   Density and extra DRC rules      every rule but TopMetal2's global minimum, under the fix's
+                                    density configuration on the same GDS (run density-2)
    ===============================  ===================================================================
 
 The slack of the 24 counter registers before and after the fix, in every
@@ -189,11 +191,6 @@ Coupling to the clock nets
    New wires run beside clock nets and add up to 10 fF to them, 8 fF to the
    tck tree's root. Every mode still meets timing, and the timing models
    carry the change.
-
-Density run
-   The sign-off command's density configuration of the fix had not finished
-   on the fixed GDS when this release was written. The project's density
-   table passes every rule on it but TopMetal2's global minimum.
 
 6. Not delivered
 ================
