@@ -16,9 +16,9 @@ export THREADS
 
 # ---- Layouts ------------------------------------------------------------------
 # LAYOUT names the layout that the checks read. The base layout is the one the stages below build in build/flow. A
-# metal fix such as eco1 has its ECO stages in eco/NAME/layout.mk, which write its final layout to build/NAME/flow,
-# and its checks write their results under build/NAME. The fix moves no cell, so the stages before the final one are
-# read from the base layout.
+# metal fix has its ECO stages in eco/NAME/layout.mk, which write its final layout to build/NAME/flow, and its
+# checks write their results under build/NAME (release 1.4's fix eco1 is built from that release's commit). A fix
+# moves no cell, so the stages before the final one are read from the base layout.
 LAYOUT        ?= base
 BASE_FLOW     := build/flow
 BASE_REPORTS  := $(BASE_FLOW)/reports
@@ -460,7 +460,6 @@ doc-layout: $(FLOW_DIR)/final.png
 # own-checks runs the project's own checks on the routed design that LAYOUT names. Every step runs, and the target
 # fails if any of them failed.
 SIGNOFF_FLAGS ?=
-RELEASE_SUMS  := runs/release-5.sha256
 
 .PHONY: own-checks
 
@@ -487,13 +486,10 @@ own-checks: $(call built,$(FLOW_DIR)/final.gds)
 	$(MAKE) --no-print-directory fill-layers density-table fill-timing || failed=1; \
 	exit $$failed
 
-# The base layout and the metal fix eco1, each with its views and patterns rebuilt, the sign-off command and the
-# project's own checks, and the GDS comparison of eco1 with release 1.3. The two sign-off runs and the own checks
-# go side by side, each with its own log and the timed runs six at once, and the rerouted-net list reads the fix's
-# sign-off report at the end. The base's own checks are skipped while its GDS and routed netlist equal those of
-# release 1.3, whose checks passed in run release-5. SIGNOFF_FLAGS goes to both sign-off runs, and
-# SIGNOFF_FLAGS=--record renews their rows in runs/signoff.csv.
-$(if $(and $(filter signoff,$(MAKECMDGOALS)),$(LAYOUT_TAG)),$(error make signoff judges every layout; run it without LAYOUT))
+# The layout with its views and patterns rebuilt, then the sign-off command and the project's own checks side by
+# side, each with its own log and the timed runs six at once. SIGNOFF_FLAGS goes to the sign-off run, and
+# SIGNOFF_FLAGS=--record renews its rows in runs/signoff.csv.
+$(if $(and $(filter signoff,$(MAKECMDGOALS)),$(LAYOUT_TAG)),$(error make signoff judges the base layout; run it without LAYOUT))
 
 SIGNOFF_LOGS       := build/signoff_logs
 SIGNOFF_TIMED_JOBS ?= 6
@@ -502,32 +498,17 @@ signoff: $(FLOW_DIR)/final.gds
 	@failed=0; \
 	$(MAKE) --no-print-directory views || failed=1; \
 	$(MAKE) --no-print-directory tester-patterns || failed=1; \
-	$(MAKE) --no-print-directory eco1-source || failed=1; \
-	$(MAKE) --no-print-directory LAYOUT=eco1 eco1-synth || failed=1; \
-	$(MAKE) --no-print-directory LAYOUT=eco1 views || failed=1; \
-	$(MAKE) --no-print-directory LAYOUT=eco1 tester-patterns || failed=1; \
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
-	echo "signoff: sign-off runs in $(SIGNOFF_LOGS)/signoff*.log, own checks in $(SIGNOFF_LOGS)/checks.log"; \
+	echo "signoff: sign-off run in $(SIGNOFF_LOGS)/signoff.log, own checks in $(SIGNOFF_LOGS)/checks.log"; \
 	signoff run $(SIGNOFF_FILE) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff_full \
-	    > $(SIGNOFF_LOGS)/signoff.log 2>&1 & base_lane=$$!; \
-	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/eco1/signoff_full \
-	    > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & eco1_lane=$$!; \
+	    > $(SIGNOFF_LOGS)/signoff.log 2>&1 & signoff_lane=$$!; \
 	{ status=0; \
-	  if sha256sum --quiet --check $(RELEASE_SUMS) > /dev/null 2>&1; then \
-	      echo "signoff: the base GDS and routed netlist equal release 1.3's, its own checks stand from run release-5"; \
-	  else \
-	      $(MAKE) --no-print-directory own-checks || status=1; \
-	  fi; \
-	  $(MAKE) --no-print-directory LAYOUT=eco1 own-checks TIMED_JOBS=$(SIGNOFF_TIMED_JOBS) || status=1; \
-	  $(MAKE) --no-print-directory eco1-xor eco1-xor-bad || status=1; \
-	  $(MAKE) --no-print-directory eco1-mutants eco1-mutants-bad || status=1; \
-	  $(MAKE) --no-print-directory LAYOUT=eco1 eco1-counter-slack || status=1; \
+	  $(MAKE) --no-print-directory own-checks TIMED_JOBS=$(SIGNOFF_TIMED_JOBS) || status=1; \
+	  $(MAKE) --no-print-directory own-mutants own-mutants-bad || status=1; \
 	  exit $$status; } > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks_lane=$$!; \
-	wait $$base_lane || failed=1; \
-	wait $$eco1_lane || failed=1; \
+	wait $$signoff_lane || failed=1; \
 	wait $$checks_lane || failed=1; \
-	cat $(SIGNOFF_LOGS)/signoff.log $(SIGNOFF_LOGS)/signoff_eco1.log $(SIGNOFF_LOGS)/checks.log; \
-	$(MAKE) --no-print-directory LAYOUT=eco1 eco1-rerouted eco1-rerouted-bad || failed=1; \
+	cat $(SIGNOFF_LOGS)/signoff.log $(SIGNOFF_LOGS)/checks.log; \
 	exit $$failed
 
 signoff-timing: $(FLOW_DIR)/final.gds
@@ -709,8 +690,7 @@ include tests/spares/spares.mk
 include tests/decap/decap.mk
 include tests/fill/fill.mk
 include tests/fill_timing/fill_timing.mk
-include eco/eco1/source.mk
-include tests/gds_xor/gds_xor.mk
+include tests/mutants/mutants.mk
 
 # ---- Document tables ----------------------------------------------------------
 # The chain table of the test description and the pin table of the integration notes, from the chain file and

@@ -82,7 +82,8 @@
       "+test=stalls",
       "+test=stalls +seed=2",
       "+test=apb",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=saturate"
     ]
   },
   "spec": "doc/spec.rst",

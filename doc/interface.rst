@@ -113,8 +113,7 @@ before the reset (specification, section 11.2).
 
 From release 1.4 each error count of ERROR_COUNT stops at 255 and holds that
 value until rst_n, while FIELD_COUNT wraps. In release 1.3 the error counts
-wrap from 255 to 0. The RTL in rtl/ is that of release 1.3, and the patch in
-eco/eco1/ gives the RTL of release 1.4 (specification, section 3.5).
+wrap from 255 to 0 (specification, section 3.5).
 
 4. Test access port
 ===================

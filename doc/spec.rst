@@ -161,9 +161,9 @@ of each release are listed below.
    fields sent   16    FIELD_COUNT[15:0]   wraps        wraps
    ============  ====  ==================  ===========  ================
 
-The RTL in rtl/ is that of release 1.3, whose error counters wrap from 255 to
-0. The patch in eco/eco1/ gives the RTL of release 1.4, which the metal fix
-eco1 builds from the spare cells of the release 1.3 layout (section 18).
+Release 1.4 made the change as the metal fix eco1 on the spare cells of the
+release 1.3 layout (section 18). From release 2.0 the saturating counters are
+part of the RTL in rtl/.
 
 4. Projection
 =============

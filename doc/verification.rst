@@ -32,10 +32,8 @@ FAIL as its last line of its own.
 
 Sign-off runs the bench in Verilator once for each entry of the design
 description, and adds +period_ns with the period of clk. A run is named after
-its plusargs (test=stalls,seed=2). Run saturate belongs to the bench of
-release 1.4, which the patch of the metal fix eco1 gives, and only the design
-description of the patched copy under build/eco1 lists it. The runs are listed
-below.
+its plusargs (test=stalls,seed=2). Run saturate came with release 1.4 and is
+the twelfth entry. The runs are listed below.
 
 .. table:: Testbench runs
 
@@ -259,33 +257,33 @@ runs the bench in two states, where the memories start at all ones, and such
 a word loses every err compare. Run resets takes 31,089 clk cycles with the
 new case, against 24,393 before.
 
-4.2 Saturation compare of eco1
-------------------------------
+4.2 Saturation compare
+----------------------
 
 The saturation of release 1.4 rests on one compare for each counter
 (count_err_q != 8'hFF, and the same for phase_err_q and flag_err_q, in
-apb_regs). Sign-off's mutant draw on the patched copy does not reach it. In
-the function run eco1-function, trial, three of the 54 mutants in the report
+apb_regs). Sign-off's mutant draw does not reach it. In the function run
+eco1-function of release 1.4, three of the 54 mutants in the report
 lie in apb_regs (the reset of flag_err_q, a bit of send_threshold_q and the
 slverr condition), and none on the three compares. Neither the design nor the
-sign-off command may change for this, so make eco1-mutants stands in for the
+sign-off command may change for this, so make own-mutants stands in for the
 draw on the compare.
 
-The check copies the patched RTL under build/eco1/mutants once for each
-mutant and changes one line of apb_regs in the copy by a sed edit, taken from
-the list in eco/eco1/mutants/saturation.txt. It then runs saturate of the
-patched bench on the copy in the project simulator, with the sources and
-options of make eco1-bench-bad, four runs at a time on one thread each. The
+The check copies rtl/ under build/mutants once for each mutant and changes
+one line of the file that its list names (apb_regs here) by a sed edit, taken
+from the list in tests/mutants/saturation.txt. It then runs the list's bench
+case (saturate) on the copy in the project simulator, with the bench's models
+and period, four runs at a time on one thread each. The
 unmutated copy runs first and must pass. An edit that does not change exactly
 one line, and a run that ends without the bench's verdict line (a compile
 error, a crash or the 300 s time-out), fail the check. Every mutant must make
-the bench fail, and the check then ends on ECO1_MUTANTS PASS: 12 of 12
+the bench fail, and the check then ends on OWN_MUTANTS PASS saturation: 12 of 12
 killed. These mutants are not counted in sign-off's mutant figures.
 
-The twelve mutants and the first failing read of each in the trial are listed
+The twelve mutants and the first failing read of each are listed
 below. The errors column gives the count, phase and flag events at the read.
 
-.. table:: Mutants of the saturation compare, make eco1-mutants
+.. table:: Mutants of the saturation compare, make own-mutants
 
    =================  ========================  ==============  ============  ============
    Mutant             Compare after the edit    Errors at read  Read          Expected
@@ -304,10 +302,10 @@ below. The errors column gives the count, phase and flag events at the read.
    flag_limit_bit_1   flag_err_q != 8'hFD       104, 150, 254   0x00fd9668    0x00fe9668
    =================  ========================  ==============  ============  ============
 
-make eco1-mutants-bad runs the check on two edits that it must reject: one
-that matches no line, and the limit written as 8'd255, which changes nothing
-and survives. It passes only when the check ends on ECO1_MUTANTS FAIL: 0 of 2
-killed, with those two lines.
+make own-mutants-bad runs the check on the list tests/mutants/saturation_bad.txt,
+with two edits that it must reject: one that matches no line, and the limit
+written as 8'd255, which changes nothing and survives. It passes only when
+the check fails with the outcomes that the list's @expect lines give.
 
 5. Runs of record
 =================
@@ -337,8 +335,11 @@ The figures in this document come from the runs below.
                                            and 99.43 % of branches. Mutants: 29 of 30 and 19 of 20
                                            caught, survivors 0 and 97, none on the saturation compare
    make eco1-mutants, eco1-mutants-bad,    the unmutated copy passes and 12 of 12 mutants are killed,
-   trial                                   in 64 s on four threads of a shared machine. The bad twin
+   trial of release 1.4                    in 64 s on four threads of a shared machine. The bad twin
                                            fails as it must, in 31 s
+   make own-mutants, own-mutants-bad on    the same 12 of 12 killed, with the same first failing reads,
+   the folded RTL, the base of release     on rtl/ with the saturating counters folded in; the bad list
+   2.0                                     fails as it must
    make formal-tap, formal-tap-bad,        proofs pass, bad twins fail as they must
    formal-mbist, formal-mbist-bad
    make bench-seeds, bench-seeds-bad,      signatures as in section 3
@@ -349,4 +350,4 @@ Sign-off's gate-level runs of the bench (gatesim, every run on the
 synthesis netlist and the routed netlist) passed 22 of 22 items on both
 benches, on the layout of run signoff-2. Run release-1 repeats the sign-off
 checks of this document on its own build, and CI runs the seed check, the
-two proofs, and eco1-mutants with its bad twin on every landing.
+two proofs, and own-mutants with its bad twin on every landing.

@@ -261,6 +261,26 @@ def test_words_before_first_field_drop_silently():
     assert counters.registers() == (0, 0, 0, 0)
 
 
+def test_error_counts_saturate():
+    flags = [vfi.pack_stream_word(0, 0, 10, 0, 1)] * 300
+    phases = [vfi.pack_stream_word(0, 0, 10, 1, 1)] * 256
+    prev_words = flags + phases + field_words(64, 2)
+    next_words = field_words(64, 2)
+    fields, counters = vfi.split_fields(prev_words, next_words, SMALL)
+    assert len(fields) == 1 and fields[0].complete
+    assert (counters.phase_errors, counters.flag_errors) == (256, 300)
+    assert counters.registers() == (0, 255, 255, 0)
+
+
+def test_register_limits():
+    counters = vfi.Counters()
+    counters.count_errors = 254
+    counters.phase_errors = 255
+    counters.flag_errors = 1000
+    counters.fields_sent = (1 << 16) + 3
+    assert counters.registers() == (254, 255, 255, 3)
+
+
 def test_ended_field_is_sent_whole():
     result = vfi.run_segment(field_words(20, 1) + field_words(1, 2), field_words(64, 1), SMALL)
     assert len(result.words) == 64

@@ -29,7 +29,7 @@ LABEL_NORMAL       = 0
 LABEL_COVERED      = 1
 LABEL_UNCOVERED    = 2
 
-COUNT_WRAP         = 1 << 8
+ERROR_COUNT_MAX    = (1 << 8) - 1
 FIELD_COUNT_WRAP   = 1 << 16
 
 # -----------------------------------------------------------------------------
@@ -153,10 +153,13 @@ class Counters:
         self.fields_sent = 0
 
     def registers(self):
-        """FIELD_COUNT and ERROR_COUNT fields, wrapped as the registers hold them."""
-        return (self.count_errors % COUNT_WRAP,
-                self.phase_errors % COUNT_WRAP,
-                self.flag_errors % COUNT_WRAP,
+        """ERROR_COUNT and FIELD_COUNT fields as the registers hold them.
+
+        The error counts saturate at 255 until rst_n, and the field count wraps.
+        """
+        return (min(self.count_errors, ERROR_COUNT_MAX),
+                min(self.phase_errors, ERROR_COUNT_MAX),
+                min(self.flag_errors, ERROR_COUNT_MAX),
                 self.fields_sent % FIELD_COUNT_WRAP)
 
 

@@ -9,11 +9,8 @@ steps=(
     model-check
     four-state
     signoff-function
-    eco1-model
-    eco1-ci
-    eco1-bench-bad
-    eco1-mutants
-    eco1-mutants-bad
+    own-mutants
+    own-mutants-bad
     bench-seeds
     bench-seeds-bad
     formal-tap
