@@ -482,6 +482,7 @@ own-checks: $(call built,$(FLOW_DIR)/final.gds)
 	$(MAKE) --no-print-directory tester-margins || failed=1; \
 	$(MAKE) --no-print-directory tester-margins-bad || failed=1; \
 	$(MAKE) --no-print-directory check-lef check-timing-model || failed=1; \
+	$(MAKE) --no-print-directory check-dropin DROPIN_VIEWS=$(VIEWS_DIR) check-dropin-bad || failed=1; \
 	$(MAKE) --no-print-directory spare-report decap-report || failed=1; \
 	$(MAKE) --no-print-directory fill-layers density-table fill-timing || failed=1; \
 	exit $$failed
@@ -691,6 +692,7 @@ include tests/decap/decap.mk
 include tests/fill/fill.mk
 include tests/fill_timing/fill_timing.mk
 include tests/mutants/mutants.mk
+include tests/dropin/dropin.mk
 
 # ---- Document tables ----------------------------------------------------------
 # The chain table of the test description and the pin table of the integration notes, from the chain file and

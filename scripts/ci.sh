@@ -23,6 +23,8 @@ steps=(
     equiv
     equiv-bad
     fill-layers-bad
+    check-dropin
+    check-dropin-bad
     signoff-early
 )
 
