@@ -388,6 +388,13 @@ A 2x2 footprint at (x, y) hits the banks b, b + 1, b + 2 and b + 3, and the
 three rows a - 1, a and a + 1 of one column hit b - 2, b and b + 2, so
 neither ever needs one bank twice. In WB, port A writes and port B reads.
 
+Every functional port holds WEN and REN low while its MEN is low. The wrapper
+takes each enable through the port's MEN after the shift guard, so the rule
+holds in every mode, and a WB port drives WEN (port A) and REN (port B) equal
+to MEN instead of tying them high. An idle port then draws no clock energy in
+its macro. The BIST enables come from the MBIST engine, which holds its
+shared BIST WEN and REN low outside a run.
+
 9.2 Bank frame
 --------------
 
@@ -400,6 +407,17 @@ from that capture register. When slot 1 reads the word that slot 0 of the
 same frame writes, slot 1 takes slot 0's result from a bypass register in
 place of the stale read data. Slot 0 of a frame reads after slot 1 of the
 previous frame has written, so no other bypass is needed.
+
+An update whose result equals the word it read is not written, and MEN and
+WEN stay low in its W cycle. The word is unchanged in two cases: a merge into
+a kept slot (step 1, or step 2 without a swap) that adds no source bit and
+lowers no err, and a dropped update (step 6). Every update carries a source
+bit, so a swap or an insert always changes the word. The decision is taken
+from the selects of the update rules and not from a compare of the two
+words, because it lies on the one-cycle path to the write pins. Clears are
+always written. The bypass register takes the result whether or not slot 0
+wrote it, so slot 1 reads the right word in both cases. In the workload 46%
+of the updates (118,323 of 255,869) are not written.
 
 Each slot of each bank carries one operation: a projector update, a vote read,
 or a pass-3 read followed by a clear in its W slot. Vote reads take a slot

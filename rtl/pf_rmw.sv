@@ -102,13 +102,14 @@ module pf_rmw
   logic [8:0]            mem_addr;
   logic [63:0]           mem_din;
   logic                  cap_en;
+  logic                  write_skip;
 
   assign slot       = phase[0];
   assign write_half = phase[1];
 
   assign mem_addr = slot_addr[slot];
-  assign mem_men  = write_half ? slot_write[slot] : slot_read[slot];
-  assign mem_wen  = write_half & slot_write[slot];
+  assign mem_men  = write_half ? slot_write[slot] & ~write_skip : slot_read[slot];
+  assign mem_wen  = write_half & slot_write[slot] & ~write_skip;
   assign mem_ren  = ~write_half & slot_read[slot];
 
   // Read data of slot 0 arrives in R1, that of slot 1 in W0.
@@ -156,6 +157,9 @@ module pf_rmw
   logic                  match1;
   logic                  below0;
   logic                  below1;
+  logic                  adds0;
+  logic                  adds1;
+  logic                  unchanged;
 
   assign old_word = pair_bypass ? bypass_word : rd_data[61:0];
   assign update   = slot_candidate[slot];
@@ -168,6 +172,8 @@ module pf_rmw
   assign match1 = ~empty1 & (old1[SLOT_VX_H:SLOT_VY_L] == update[SLOT_VX_H:SLOT_VY_L]);
   assign below0 = update[SLOT_ER_H:SLOT_ER_L] < old0[SLOT_ER_H:SLOT_ER_L];
   assign below1 = update[SLOT_ER_H:SLOT_ER_L] < old1[SLOT_ER_H:SLOT_ER_L];
+  assign adds0  = (update[SLOT_PREV] & ~old0[SLOT_PREV]) | (update[SLOT_NEXT] & ~old0[SLOT_NEXT]);
+  assign adds1  = (update[SLOT_PREV] & ~old1[SLOT_PREV]) | (update[SLOT_NEXT] & ~old1[SLOT_NEXT]);
 
   assign merged0[SLOT_PREV]           = old0[SLOT_PREV] | update[SLOT_PREV];
   assign merged0[SLOT_NEXT]           = old0[SLOT_NEXT] | update[SLOT_NEXT];
@@ -183,16 +189,24 @@ module pf_rmw
   // slot 1 passes slot 0 exactly when the update's err is below slot 0's.
   // Slot 1 is empty whenever slot 0 is, which lets an insert into an empty
   // slot 0 share the shift-down case.
+  //
+  // A merge that adds no source bit and lowers no err, and a dropped update,
+  // leave the word unchanged. Swaps and inserts always change it, since every
+  // update carries a source bit. The flag is taken from these selects because
+  // a compare of the two words would not fit the one-cycle path to the pins.
   always_comb begin
+    unchanged = 1'b0;
     if (match0) begin
-      new0 = merged0;
-      new1 = old1;
+      new0      = merged0;
+      new1      = old1;
+      unchanged = ~adds0 & ~below0;
     end else if (match1 & below0) begin
       new0 = merged1;
       new1 = old0;
     end else if (match1) begin
-      new0 = old0;
-      new1 = merged1;
+      new0      = old0;
+      new1      = merged1;
+      unchanged = ~adds1 & ~below1;
     end else if (empty0 | below0) begin
       new0 = update;
       new1 = old0;
@@ -200,10 +214,17 @@ module pf_rmw
       new0 = old0;
       new1 = update;
     end else begin
-      new0 = old0;
-      new1 = old1;
+      new0      = old0;
+      new1      = old1;
+      unchanged = 1'b1;
     end
   end
+
+  // ---------------------------------------------------------------- write suppression
+  // An update that leaves its word unchanged holds MEN and WEN low in its W
+  // cycle. The bypass register still takes mem_din, which then equals the
+  // stored word, so the second update of a pair reads the right value.
+  assign write_skip = slot_merge[slot] & unchanged;
 
   // Writes without merge clear the word.
   assign mem_din = slot_merge[slot] ? {2'b00, new1, new0} : 64'd0;

@@ -23,6 +23,8 @@ module sram_pf (
   logic [63:0] dout;
   logic        capture_clk;
   logic        macro_men;
+  logic        macro_wen;
+  logic        macro_ren;
   logic        macro_bist_men;
 
   // ---------------------------------------------------------------- shift guard
@@ -33,12 +35,19 @@ module sram_pf (
   assign macro_men      = men & ~scan_en;
   assign macro_bist_men = bist_men & ~scan_en;
 
+  // ---------------------------------------------------------------- idle enables
+  // WEN or REN high with MEN low still costs clock energy in the macro, so
+  // both follow the guarded MEN. The BIST WEN and REN are left as driven,
+  // because MBIST holds them low outside a run.
+  assign macro_wen = wen & macro_men;
+  assign macro_ren = ren & macro_men;
+
   // ---------------------------------------------------------------- macro
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_men),
-    .A_WEN       (wen),
-    .A_REN       (ren),
+    .A_WEN       (macro_wen),
+    .A_REN       (macro_ren),
     .A_ADDR      (addr),
     .A_DIN       (din),
     .A_DLY       (1'b1),

@@ -41,6 +41,10 @@ module sram_wb (
   logic        gclk_b;
   logic        macro_men_a;
   logic        macro_men_b;
+  logic        macro_wen_a;
+  logic        macro_wen_b;
+  logic        macro_ren_a;
+  logic        macro_ren_b;
   logic        macro_bist_men_a;
   logic        macro_bist_men_b;
 
@@ -54,12 +58,21 @@ module sram_wb (
   assign macro_bist_men_a = bist_men_a & ~scan_en;
   assign macro_bist_men_b = bist_men_b & ~scan_en;
 
+  // ---------------------------------------------------------------- idle enables
+  // A tied WEN or REN with MEN low still costs clock energy in the macro, so
+  // every enable follows its port's guarded MEN. The BIST WEN and REN are left
+  // as driven, because MBIST holds them low outside a run.
+  assign macro_wen_a = wen_a & macro_men_a;
+  assign macro_wen_b = wen_b & macro_men_b;
+  assign macro_ren_a = ren_a & macro_men_a;
+  assign macro_ren_b = ren_b & macro_men_b;
+
   // ---------------------------------------------------------------- macro
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_men_a),
-    .A_WEN       (wen_a),
-    .A_REN       (ren_a),
+    .A_WEN       (macro_wen_a),
+    .A_REN       (macro_ren_a),
     .A_ADDR      (addr_a),
     .A_DIN       (din_a),
     .A_DLY       (1'b1),
@@ -75,8 +88,8 @@ module sram_wb (
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk),
     .B_MEN       (macro_men_b),
-    .B_WEN       (wen_b),
-    .B_REN       (ren_b),
+    .B_WEN       (macro_wen_b),
+    .B_REN       (macro_ren_b),
     .B_ADDR      (addr_b),
     .B_DIN       (din_b),
     .B_DLY       (1'b1),

@@ -1266,6 +1266,9 @@ def main():
             options.append(("tied to %d by the function" % value, [always(port, name, bit, value)]))
             if name == "MEN" and value == 1:
                 options.append(("WEN and REN are 0 whenever MEN is 0", [idle_quiet(port)]))
+            if name in ("WEN", "REN") and value == 1:
+                options.append(("%s is 1 whenever MEN is 1, and MEN low masks it" % name,
+                                [(port.index, (("MEN", 0, 1),), ((name, 0, 1),))]))
             if name == "DIN":
                 options.append(("the port never writes", [never_writes(port)]))
             if name == "REN" and value == 1:
