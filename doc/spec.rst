@@ -770,6 +770,50 @@ their budget counts from the clock pin. Clocking the SRAMs early relieves the
 0.85 to 1.05 ns hold time of their address and data pins and adds margin to
 the read. scan_en is built as a buffer tree.
 
+15.1 Clock gating of the vote array
+-----------------------------------
+
+The vote array clocks each register group through a clock gate that opens
+only in the cycles in which the group loads. Pipeline registers whose
+contents change with every step stay on the gate of their stage valid. The
+valid bits, the step counter, the read-port registers and the winner write
+enable stay on the free-running clock.
+
+Column and pass are fixed through a block-pass, because the sequencer changes
+them only at a block end. The window's voters are fixed too, because a window
+shifts only after the block's last distance cycle and a block starts only
+when its window holds no pending shift. The registers that carry column, pass
+and the voter weights therefore load with the block's first step alone. Any
+change to the window's shift or ready rules must keep this property.
+
+The gate of each register group is listed below, with its enable and its duty
+on the workload.
+
+.. table:: Vote array clock gates
+
+   ====================================  =====  ===============  ========================  ======
+   Group                                 Flops  Gate             Enable                    Duty
+   ====================================  =====  ===============  ========================  ======
+   run_r4, run_r17, run_y, run_width,    41     u_gate_period    period_take               0.03%
+   run_height, threshold, pass_active
+   state, column, pass, period_done      13     u_gate_sequence  state other than RUN, or  21.2%
+                                                                 block_end
+   s0_pass, s0_column                    11     u_gate_s0_block  issue at step 0           19.4%
+   s1_pass, s1_column, s1_weight,        108    u_gate_s1_block  s0_valid at step 0        19.4%
+   s1_voter_source
+   s2_pass, s2_column and the own-slot   32     u_gate_own       s1_valid at step 0        19.4%
+   registers
+   s3_pass, s3_column                    11     u_gate_s3_block  s2_valid at step 0        19.4%
+   wr_x, wr_row                          10     u_gate_write     s3_valid at the last      19.4%
+                                                                 step
+   stage 0 to 3 data registers           522    u_gate_s0 to     issue, s0_valid,          97.2%
+                                                u_gate_s3        s1_valid, s2_valid
+   best_key, best_word                   61     u_gate_best      s3_valid                  97.2%
+   step, stage valid bits, port_locked,  22     none             every cycle               100%
+   port_owner_held, tag_valid,
+   tag_owner, wr_en
+   ====================================  =====  ===============  ========================  ======
+
 16. Power grid
 ==============
 

@@ -160,9 +160,18 @@ module vote_array #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // period registers
+  logic period_clk;
+
+  clock_gate u_gate_period (
+    .clk     (clk),
+    .enable  (period_take),
+    .scan_en (scan_en),
+    .gclk    (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
       run_r4      <= 2'd0;
       run_r17     <= 5'd0;
       run_y       <= 9'sd0;
@@ -170,45 +179,59 @@ module vote_array #(
       run_height  <= 8'd0;
       threshold   <= 6'd0;
       pass_active <= 3'b000;
-      column      <= 8'd0;
-      pass        <= 2'd0;
-      step        <= 3'd0;
+    end else begin
+      run_r4         <= period_r[1:0];
+      run_r17        <= period_r17;
+      run_y          <= period_y;
+      run_width      <= period_width;
+      run_height     <= period_height;
+      threshold      <= period_threshold;
+      pass_active[0] <= (period_y >= 9'sd0) && (period_y < $signed({1'b0, period_height}));
+      pass_active[1] <= (offer_y2 >= 9'sd0) && (offer_y2 < $signed({1'b0, period_height}));
+      pass_active[2] <= (offer_y3 >= 9'sd0) && (offer_y3 < $signed({1'b0, period_height}));
+    end
+  end
+
+  // In RUN, state, column and pass change only at a block end, so their
+  // clock runs in the other states and at block ends alone.
+  logic sequence_load;
+  logic sequence_clk;
+
+  assign sequence_load = (state != RUN) || block_end;
+
+  clock_gate u_gate_sequence (
+    .clk     (clk),
+    .enable  (sequence_load),
+    .scan_en (scan_en),
+    .gclk    (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state  <= IDLE;
+      column <= 8'd0;
+      pass   <= 2'd0;
     end else begin
       case (state)
         IDLE: begin
           if (period_take) begin
-            state          <= START;
-            run_r4         <= period_r[1:0];
-            run_r17        <= period_r17;
-            run_y          <= period_y;
-            run_width      <= period_width;
-            run_height     <= period_height;
-            threshold      <= period_threshold;
-            pass_active[0] <= (period_y >= 9'sd0) && (period_y < $signed({1'b0, period_height}));
-            pass_active[1] <= (offer_y2 >= 9'sd0) && (offer_y2 < $signed({1'b0, period_height}));
-            pass_active[2] <= (offer_y3 >= 9'sd0) && (offer_y3 < $signed({1'b0, period_height}));
+            state <= START;
           end
         end
 
         START: begin
           column <= 8'd0;
           pass   <= first_pass;
-          step   <= 3'd0;
           state  <= RUN;
         end
 
         RUN: begin
-          if (block_end) begin
-            step <= 3'd0;
-            pass <= next_pass;
-            if (!more_passes) begin
-              column <= column + 8'd1;
-              if (column == run_width - 8'd1) begin
-                state <= DRAIN;
-              end
+          pass <= next_pass;
+          if (!more_passes) begin
+            column <= column + 8'd1;
+            if (column == run_width - 8'd1) begin
+              state <= DRAIN;
             end
-          end else if (issue) begin
-            step <= step + 3'd1;
           end
         end
 
@@ -225,6 +248,16 @@ module vote_array #(
     end
   end
 
+  // step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 3'd0;
+    end else if ((state == START) || block_end) begin
+      step <= 3'd0;
+    end else if (issue) begin
+      step <= step + 3'd1;
+    end
+  end
 
   // ---------------------------------------------------------------- read port arbitration
   // A presented request stays on the port until it is accepted, so the
@@ -344,9 +377,23 @@ module vote_array #(
 
   always_ff @(posedge s0_clk) begin
     s0_step      <= step;
-    s0_pass      <= pass_select;
-    s0_column    <= column;
     s0_candidate <= candidate;
+  end
+
+  // Column, pass and the window's voters stay fixed through a block, so
+  // the registers that carry them load with the block's first step alone.
+  logic s0_block_clk;
+
+  clock_gate u_gate_s0_block (
+    .clk     (clk),
+    .enable  (issue && (step == 3'd0)),
+    .scan_en (scan_en),
+    .gclk    (s0_block_clk)
+  );
+
+  always_ff @(posedge s0_block_clk) begin
+    s0_pass   <= pass_select;
+    s0_column <= column;
   end
 
   // The window shifts at the end of the block's last distance cycle, when
@@ -391,14 +438,27 @@ module vote_array #(
 
   always_ff @(posedge s1_clk) begin
     s1_step      <= s0_step;
-    s1_pass      <= s0_pass;
-    s1_column    <= s0_column;
     s1_candidate <= s0_candidate;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int position = 0; position < 9; position++) begin
         s1_closeness[lane][position] <= closeness(s0_candidate[lane], voter[position], threshold);
       end
     end
+  end
+
+  // block registers
+  logic s1_block_clk;
+
+  clock_gate u_gate_s1_block (
+    .clk     (clk),
+    .enable  (s0_valid && (s0_step == 3'd0)),
+    .scan_en (scan_en),
+    .gclk    (s1_block_clk)
+  );
+
+  always_ff @(posedge s1_block_clk) begin
+    s1_pass   <= s0_pass;
+    s1_column <= s0_column;
     for (int position = 0; position < 9; position++) begin
       s1_weight[position]       <= 9'd256 - {1'b0, voter[position][SLOT_ER_H:SLOT_ER_L]};
       s1_voter_source[position] <= voter[position][SLOT_PREV:SLOT_NEXT];
@@ -483,11 +543,15 @@ module vote_array #(
 
   always_ff @(posedge s2_clk) begin
     s2_step      <= s1_step;
-    s2_pass      <= s1_pass;
-    s2_column    <= s1_column;
     s2_partial   <= partial;
     s2_candidate <= s1_candidate;
     s2_near_far  <= near_far;
+  end
+
+  // block registers, on the first-step clock of the own registers
+  always_ff @(posedge own_clk) begin
+    s2_pass   <= s1_pass;
+    s2_column <= s1_column;
   end
 
   // ---------------------------------------------------------------- stage 3: score and label
@@ -570,11 +634,24 @@ module vote_array #(
 
   always_ff @(posedge s3_clk) begin
     s3_step    <= s2_step;
-    s3_pass    <= s2_pass;
-    s3_column  <= s2_column;
     s3_present <= present;
     s3_rank    <= rank;
     s3_word    <= word;
+  end
+
+  // block registers
+  logic s3_block_clk;
+
+  clock_gate u_gate_s3_block (
+    .clk     (clk),
+    .enable  (s2_valid && (s2_step == 3'd0)),
+    .scan_en (scan_en),
+    .gclk    (s3_block_clk)
+  );
+
+  always_ff @(posedge s3_block_clk) begin
+    s3_pass   <= s2_pass;
+    s3_column <= s2_column;
   end
 
   // ---------------------------------------------------------------- stage 4: compare
@@ -673,7 +750,9 @@ module vote_array #(
                 && (tag_valid == 3'b000) && !vreq_valid;
   assign row_y   = run_y - 9'sd4;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // period_done is set in DRAIN and cleared in IDLE, so it takes the
+  // sequencer's clock, which never stops outside RUN.
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       period_done <= 1'b0;
     end else begin
