@@ -693,6 +693,7 @@ include tests/fill/fill.mk
 include tests/fill_timing/fill_timing.mk
 include tests/mutants/mutants.mk
 include tests/dropin/dropin.mk
+include tests/power/power.mk
 
 # ---- Document tables ----------------------------------------------------------
 # The chain table of the test description and the pin table of the integration notes, from the chain file and

@@ -2,7 +2,7 @@
 # myrtle_vfi.toml : sign-off configuration of the block
 # ==============================================================================
 
-include = ["signoff/myrtle_vfi.limits.toml", "signoff/power.toml"]
+include = ["signoff/myrtle_vfi.limits.toml", "signoff/power.toml", "signoff/macro_power.toml"]
 design  = "design.json"
 patience = 3
 
@@ -14,6 +14,20 @@ gds   = "build/flow/final.gds"
 # ---- Power -----------------------------------------------------------------------
 # The [power] table, with the chip's taps on the TopMetal1 straps, is generated from the die by
 # scripts/power_sources.py (make power-sources) into signoff/power.toml, included above.
+# signoff/macro_power.toml adds the SRAM power that the analysis misses, because it weights each macro state by
+# the product of the enable duties. It is generated from the workload's counted enable states by
+# scripts/macro_power.py (make macro-count macro-power-toml), and make macro-power-check compares a run with it.
+
+# ---- Goals of release 2.0 -----------------------------------------------------------
+# Power of the workload with each SRAM's accesses counted from its enable states: at most 90% of release 1.4's
+# 38.2 mW counted the same way. The workload may not take longer than in release 1.4.
+[[goal]]
+figure = "power_mw"
+max    = 34.4
+
+[[goal]]
+figure = "bench_field_cycles"
+max    = 498741
 
 # ---- Macro pins ------------------------------------------------------------------
 [[timing.macro_pin]]
