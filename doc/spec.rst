@@ -495,8 +495,11 @@ returns to idle from its own reset and waits for the other.
 rst_n resets the core and presetn the APB registers. Each is asserted
 asynchronously and released through a reset synchroniser. jtag_trst_n resets
 the TAP directly, and its release is timed as a tck input, so that the TAP
-leaves Test-Logic-Reset on the first tck edge with TMS low. A reset of one
-domain alone has the effects below.
+leaves Test-Logic-Reset on the first tck edge with TMS low. A clock gate in
+front of registers with an asynchronous reset is also enabled while the
+core reset is asserted, so those registers take their reset value at a clock
+edge as well, in a simulation that starts with the reset already low. A
+reset of one domain alone has the effects below.
 
 .. table:: Reset of one domain alone
 
@@ -657,6 +660,16 @@ lanes always address different banks. pf_window accepts a request only in
 the cycle before an R slot (phase W1 for slot 0, phase R0 for slot 1), gives
 it priority over the projector, and returns the data of every enabled lane
 exactly three cycles after acceptance, with zero on disabled lanes.
+
+A pass reads each column of its rows once a period and keeps the words in
+its window for the next two blocks, so no word is read twice in one period.
+Over a field each block's word is read five times: by pass 1 in periods
+a - 1, a and a + 1 (as the row below, the centre row and the row above), by
+pass 2 in period a + 2 and by pass 3, with its clear, in period a + 4. The
+lanes above the first row and below the last row of a field are disabled, so
+a field of W x H blocks takes 5WH - 2W vote reads (161,520 at 240 x 135).
+Keeping pass 1's rows from one period to the next would save 64,320 reads a
+field but needs about 14,900 bits of storage, so the window does not do it.
 
 13.2 Period control
 -------------------

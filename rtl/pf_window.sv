@@ -74,16 +74,27 @@ module pf_window
   logic        clearing;
   logic        clear_issue;
   logic [8:0]  clear_addr;
+  logic        clear_clk;
 
   assign accept_cycle = frame_phase == PHASE_W1 | frame_phase == PHASE_R0;
   assign clear_issue  = clearing & ~holding & accept_cycle;
 
+  // Gates in front of registers with a reset stay open while rst_n is low.
+  // A reset that is already low when simulation starts has no falling edge,
+  // and the registers would otherwise keep their start values.
+  clock_gate u_clear_gate (
+    .clk     (clk),
+    .enable  (clear_issue | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (clear_clk)
+  );
+
   // All 512 words are cleared, the two unused ones included.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing   <= 1'b1;
       clear_addr <= 9'd0;
-    end else if (clear_issue) begin
+    end else begin
       clearing   <= clear_addr != 9'd511;
       clear_addr <= clear_addr + 9'd1;
     end
@@ -288,27 +299,70 @@ module pf_window
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      period_valid   <= 1'b0;
-      period_busy    <= 1'b0;
-      period_r       <= '0;
-      period_r17     <= 5'd0;
-      period_count_y <= 8'd0;
-      row_limit      <= LEAD_ROWS;
+      period_valid <= 1'b0;
+      period_busy  <= 1'b0;
     end else begin
       period_valid <= eligible & ~period_take;
-      if (period_take) begin
-        period_busy    <= 1'b1;
-        period_r       <= period_r + 16'd1;
-        period_r17     <= mod17_add(period_r17, 6'sd1);
-        period_count_y <= period_count_y + 8'd1;
-      end else if (voted_load) begin
-        period_count_y <= 8'd0;
-      end
-      if (period_done) begin
+      if (period_done)
         period_busy <= 1'b0;
-        row_limit   <= row_limit + 16'd1;
-      end
+      else if (period_take)
+        period_busy <= 1'b1;
     end
+  end
+
+  // row period counters
+  logic count_load;
+  logic period_clk;
+  logic count_clk;
+  logic limit_clk;
+
+  assign count_load = period_take | voted_load;
+
+  clock_gate u_period_gate (
+    .clk     (clk),
+    .enable  (period_take | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_r   <= '0;
+      period_r17 <= 5'd0;
+    end else begin
+      period_r   <= period_r + 16'd1;
+      period_r17 <= mod17_add(period_r17, 6'sd1);
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_load | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      period_count_y <= 8'd0;
+    else if (period_take)
+      period_count_y <= period_count_y + 8'd1;
+    else
+      period_count_y <= 8'd0;
+  end
+
+  clock_gate u_limit_gate (
+    .clk     (clk),
+    .enable  (period_done | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk or negedge rst_n) begin
+    if (!rst_n)
+      row_limit <= LEAD_ROWS;
+    else
+      row_limit <= row_limit + 16'd1;
   end
 
   assign period_y         = {1'b0, period_count_y};
