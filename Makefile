@@ -222,7 +222,8 @@ $(BASE_FLOW)/filled.odb: $(BASE_FLOW)/route.odb FORCE
 
 # ---- ECO ----------------------------------------------------------------------
 # Repair sees only estimated wires, and the flow constraints leave the resets without hold checks. The filled layout
-# is extracted as sign-off extracts it and its functional setup repaired. That layout is extracted again, each
+# is extracted as sign-off extracts it, its functional setup repaired, and its tck and pclk insertion trimmed to
+# release 1.4's. That layout is extracted again, each
 # mode's hold, removal, slew and capacitance misses are listed, and each gets a delay cell or a buffer.
 eco: $(BASE_FLOW)/eco.odb
 
@@ -423,7 +424,8 @@ area-classes: $(FLOW_DIR)/final.odb
 
 # ---- Clock report -------------------------------------------------------------
 # Insertion delay by register group on the tree as built, or on the routed layout with CLOCK_STAGE=final. The
-# report ends with a verdict against the clock tree targets, and the target fails on any miss. Layouts before
+# report ends with a verdict against the clock tree targets, and on the final stage against release 1.4's insertion
+# figures, and the target fails on any miss. Layouts before
 # the router are timed from placement parasitics.
 CLOCK_STAGE   ?= cts
 CLOCK_REPORTS ?= $(REPORTS)
@@ -435,7 +437,7 @@ clock-report:
 	@mkdir -p $(CLOCK_REPORTS) $(dir $(CLOCK_LOG))
 	@rm -f $(CLOCK_REPORTS)/clock_report.txt
 	@status=0; \
-	FLOW_REPORTS=$(CLOCK_REPORTS) FLOW_INPUT=$(CLOCK_LAYOUT) \
+	FLOW_REPORTS=$(CLOCK_REPORTS) FLOW_INPUT=$(CLOCK_LAYOUT) CLOCK_STAGE=$(CLOCK_STAGE) \
 	    CLOCK_PARASITICS=$(if $(filter route filled eco final,$(CLOCK_STAGE)),routed,placement) \
 	    $(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_LOG) 2>&1 || status=1; \
 	if [ -f $(CLOCK_REPORTS)/clock_report.txt ]; then cat $(CLOCK_REPORTS)/clock_report.txt; fi; \
@@ -443,6 +445,27 @@ clock-report:
 	    grep -q '^CLOCK_REPORT' $(CLOCK_REPORTS)/clock_report.txt 2>/dev/null || tail -n 20 $(CLOCK_LOG); \
 	    echo "clock-report: FAIL on $(CLOCK_STAGE)"; exit 1; \
 	fi
+
+# ---- Clock tree by level ------------------------------------------------------
+# Tree cells of CLOCK_STAGE by level and cell type, with their power at the typical corner. The report fails where
+# a tree cell drives more than eight sinks. The bad case reads the placed layout, whose clock nets have no tree.
+.PHONY: clock-tree clock-tree-bad
+
+clock-tree:
+	@test -f $(CLOCK_LAYOUT) || { echo "clock-tree: build $(CLOCK_STAGE) first"; exit 1; }
+	@mkdir -p $(CLOCK_REPORTS) $(LOGS)
+	@FLOW_REPORTS=$(CLOCK_REPORTS) FLOW_INPUT=$(CLOCK_LAYOUT) TREE_NAME=$(CLOCK_STAGE) \
+	    $(PNR_RUN) scripts/clock_tree_power.tcl > $(LOGS)/clock_tree_$(CLOCK_STAGE).log 2>&1 || \
+	    { tail -n 20 $(LOGS)/clock_tree_$(CLOCK_STAGE).log; echo "clock-tree: FAIL on $(CLOCK_STAGE)"; exit 1; }
+	@cat $(CLOCK_REPORTS)/clock_tree_$(CLOCK_STAGE).txt
+
+clock-tree-bad:
+	@if $(MAKE) --no-print-directory clock-tree CLOCK_STAGE=placed CLOCK_REPORTS=$(REPORTS)/clock_tree_bad \
+	        > $(LOGS)/clock_tree_bad.log 2>&1; then \
+	    echo "clock-tree-bad: the report passed leaves over eight sinks"; exit 1; \
+	fi; \
+	grep 'more than 8 sinks' $(LOGS)/clock_tree_bad.log; \
+	echo "clock-tree-bad: the report failed as it must"
 
 # ---- Layout picture -----------------------------------------------------------
 layout-picture: $(FLOW_DIR)/final.png
@@ -623,7 +646,7 @@ FORCE:
 # Routed netlist checks
 # ==============================================================================
 
-.PHONY: clock-report-bad netlist-four-state netlist-four-state-bad netlist-mbist netlist-mbist-bad
+.PHONY: clock-report-bad clock-insertion-bad netlist-four-state netlist-four-state-bad netlist-mbist netlist-mbist-bad
 
 ROUTED_NETLIST := $(FLOW_DIR)/final.v
 ROUTED_CHECKS  := $(BUILD_ROOT)/routed_checks
@@ -639,6 +662,21 @@ clock-report-bad:
 	    { echo "clock-report-bad: the report ended without a verdict"; tail -n 20 $(ROUTED_CHECKS)/clock_bad/make.log; exit 1; }
 	@grep -E '^(PASS|FAIL|CLOCK_REPORT)' $(ROUTED_CHECKS)/clock_bad/clock_report.txt | sed 's/^/bad: /'
 	@echo "clock-report-bad: the verdict failed as it must"
+
+# The final verdict with release 1.4's insertion figures raised by 0.2 ns. The four insertion checks must fail.
+clock-insertion-bad:
+	@test -f $(FLOW_DIR)/final.odb || { echo "clock-insertion-bad: build final first"; exit 1; }
+	@mkdir -p $(ROUTED_CHECKS)/clock_insertion_bad
+	@if CLOCK_REFERENCE_SHIFT=0.2 $(MAKE) --no-print-directory clock-report CLOCK_STAGE=final \
+	    CLOCK_REPORTS=$(ROUTED_CHECKS)/clock_insertion_bad CLOCK_LOG=$(ROUTED_CHECKS)/clock_insertion_bad/clock_report.log \
+	    > $(ROUTED_CHECKS)/clock_insertion_bad/make.log 2>&1; then \
+	    echo "clock-insertion-bad: the verdict passed shifted insertion figures"; exit 1; \
+	fi
+	@test $$(grep -c '^FAIL  release 1.4 ' $(ROUTED_CHECKS)/clock_insertion_bad/clock_report.txt 2>/dev/null) -eq 4 || \
+	    { echo "clock-insertion-bad: not all four insertion checks failed"; \
+	      tail -n 20 $(ROUTED_CHECKS)/clock_insertion_bad/make.log; exit 1; }
+	@grep -E '^(FAIL|CLOCK_REPORT)' $(ROUTED_CHECKS)/clock_insertion_bad/clock_report.txt | sed 's/^/bad: /'
+	@echo "clock-insertion-bad: the verdict failed as it must"
 
 # Control outputs known after reset, from an unknown start, in the routed netlist
 netlist-four-state:

@@ -191,6 +191,39 @@ repair_timing -setup
 # Hold is repaired to 0.1 ns at both corners, to leave room for the SRAMs' long hold times after extraction.
 repair_timing -hold -hold_margin 0.1
 detailed_placement
+
+# ---- Power recovery -----------------------------------------------------------
+# Cells on paths with slack above the margin are sized down until the margin is left. The margin covers the
+# change from placement estimates to the routed extraction. Hold is repaired again afterwards, and the port
+# paths keep their budgets because they are timed with the rest.
+set recovery_margin 0.2
+estimate_parasitics -placement
+set masters_before {}
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+set power_before [sta::design_power [sta::cmd_corner]]
+set setup_before [sta::worst_slack -max]
+
+repair_timing -recover_power 100 -setup_margin $recovery_margin
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+estimate_parasitics -placement
+
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+set power_after [sta::design_power [sta::cmd_corner]]
+set record [open $reports/cts_recovery.txt w]
+puts $record [format "setup_margin_ns      %.3f" $recovery_margin]
+puts $record [format "cells_resized        %d" $resized]
+puts $record [format "setup_before_ns      %.3f" $setup_before]
+puts $record [format "setup_after_ns       %.3f" [sta::worst_slack -max]]
+puts $record [format "power_before_mw      %.3f" [expr {[lindex $power_before 3] * 1e3}]]
+puts $record [format "power_after_mw       %.3f" [expr {[lindex $power_after 3] * 1e3}]]
+close $record
 check_placement -verbose -report_file_name $reports/cts_placement_faults.txt
 global_connect
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_setup.tcl : setup repair on the routed layout
+# eco_setup.tcl : setup repair and insertion trim on the routed layout
 # ==============================================================================
 
 source flow/setup.tcl
@@ -22,6 +22,260 @@ read_spef $::env(FLOW_SPEF)_slow.spef
 set before [sta::worst_slack -max]
 repair_timing -setup -setup_margin $setup_margin
 set after [sta::worst_slack -max]
+
+# ==============================================================================
+# Clock insertion trim
+# ==============================================================================
+
+# The chip balances its own tree against release 1.4's insertion figures, and the tree builder aims at none of them.
+# tck reaches the TAP registers as late as the core registers behind the clock mux, and pclk comes out where its
+# gates put it, so both are measured here on the extraction and trimmed. A tree that is early gets buffers in front
+# of each branch that reaches no clock mux, and a late one gets its buffers and inverters sized up. Each step is
+# timed on placement estimates against the same estimate before it, which cancels their error on the long wires.
+set insertion_targets {tck 2.724 pclk 0.853}
+set insertion_tolerance 0.02
+
+proc pin_latency {pin} {
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq "" || abs($late) > 1e6} { return "" }
+    set value [expr {($late + $early) / 2.0}]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1} {
+        set half [expr {[get_property $clocks period] / 2.0}]
+        if {$value > $half} { set value [expr {$value - $half}] }
+    }
+    return $value
+}
+
+proc insertion_mean {clock} {
+    set values {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match RM_* [get_property [get_property $pin instance] ref_name]]} continue
+        set names [lmap item [get_property $pin clocks] { get_name $item }]
+        if {$names ne $clock} continue
+        set value [pin_latency $pin]
+        if {$value ne ""} { lappend values $value }
+    }
+    if {![llength $values]} { error "no register of $clock is timed" }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc tree_kind {master} {
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} { return buffer }
+    if {[string match *lgcp* $master]} { return gate }
+    if {[string match sg13g2_mux* $master]} { return mux }
+    return sink
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+# Whether a clock mux lies anywhere below a net
+proc reaches_mux {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set kind [tree_kind [[[$iterm getInst] getMaster] getName]]
+        if {$kind eq "mux"} { return 1 }
+        if {$kind eq "sink"} continue
+        set out [output_net [$iterm getInst]]
+        if {$out ne "" && [reaches_mux $out]} { return 1 }
+    }
+    return 0
+}
+
+# Input pins of the tree cells that head a branch of the port free of clock muxes
+proc branch_roots {port} {
+    set roots {}
+    set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+    set nets [list $port_net]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set kind [tree_kind [[$inst getMaster] getName]]
+            set out  [output_net $inst]
+            if {$out eq "" || $kind eq "sink"} continue
+            if {$kind eq "mux"} {
+                if {$net eq $port_net} { lappend nets $out }
+                continue
+            }
+            if {[reaches_mux $out]} {
+                lappend nets $out
+            } else {
+                lappend roots "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $roots
+}
+
+# Buffers and inverters below a port, through its clock mux and gates
+proc tree_buffers {port} {
+    set cells {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set kind [tree_kind [[$inst getMaster] getName]]
+            if {$kind eq "sink"} continue
+            set out [output_net $inst]
+            if {$out eq ""} continue
+            if {$kind eq "buffer"} { lappend cells [$inst getName] }
+            lappend nets $out
+        }
+    }
+    return $cells
+}
+
+proc next_size {master} {
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} { return "" }
+    set sizes {1 2 4 8 16}
+    set index [lsearch $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} { return "" }
+    return ${family}_[lindex $sizes [expr {$index + 1}]]
+}
+
+# A chain of cells in front of each root, the first cell nearest the root
+proc insert_chain {roots cells name} {
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    set added {}
+    foreach root $roots {
+        set pin $root
+        lassign [[[ord::get_db_block] findInst [file dirname $root]] getLocation] x y
+        foreach cell $cells {
+            set new [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+                -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+                -buffer_name ${name}_insertion -net_name ${name}_insertion]
+            lappend added [get_full_name $new]
+            set pin [get_full_name $new]/A
+        }
+    }
+    return $added
+}
+
+proc master_of {name} { [[[ord::get_db_block] findInst $name] getMaster] getName }
+
+proc take_out {name} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst $name]
+    set input ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    set out [output_net $inst]
+    foreach iterm [$out getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+
+set delay_cells  {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+# The trees are measured as the clock report measures them, on the layout tool's own extraction. The sign-off
+# extraction read above puts them 0.1 to 0.15 ns later, and release 1.4's figures were taken the other way.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set trim_spef $reports/insertion_trim.spef
+write_spef $trim_spef
+read_spef $trim_spef
+file delete $trim_spef
+set extracted    {}
+foreach {clock target} $insertion_targets { dict set extracted $clock [insertion_mean $clock] }
+estimate_parasitics -placement
+
+set record [open $reports/clock_insertion.txt w]
+puts $record [format "%-6s %9s %12s %12s" clock target_ns extracted_ns trimmed_ns]
+set changes {}
+foreach {clock target} $insertion_targets {
+    set start     [insertion_mean $clock]
+    set estimate  $start
+    set predicted [dict get $extracted $clock]
+
+    # ---- Early tree: buffers at the branch roots ------------------------------
+    # Each cell's delay is taken at the head of the branch, the chain nearest the shortfall is put there, and the
+    # rest is made up in front of it. A cell adds less inside a chain than alone, hence the further passes.
+    set roots [branch_roots $clock]
+    for {set pass 0} {$pass < 3 && [llength $roots]} {incr pass} {
+        set shortfall [expr {$target - $predicted}]
+        if {$shortfall <= $insertion_tolerance} break
+        set delays {}
+        foreach cell $delay_cells {
+            set added [insert_chain $roots [list $cell] $clock]
+            estimate_parasitics -placement
+            dict set delays $cell [expr {[insertion_mean $clock] - $estimate}]
+            foreach name $added { take_out $name }
+        }
+        set chain {}
+        set best_error $shortfall
+        foreach first {0 1 2 3} {
+            foreach second {0 1 2 3} {
+                foreach third {0 1 2 3} {
+                    set counts [list $first $second $third]
+                    set total 0.0
+                    foreach cell $delay_cells count $counts { set total [expr {$total + $count * [dict get $delays $cell]}] }
+                    if {abs($shortfall - $total) < $best_error - 0.001} {
+                        set best_error [expr {abs($shortfall - $total)}]
+                        set chain {}
+                        foreach cell $delay_cells count $counts { lappend chain {*}[lrepeat $count $cell] }
+                    }
+                }
+            }
+        }
+        if {![llength $chain]} break
+        set added [insert_chain $roots $chain $clock]
+        foreach name $added { lappend changes [list $clock $name inserted [master_of $name]] }
+        set roots {}
+        for {set index [expr {[llength $chain] - 1}]} {$index < [llength $added]} {incr index [llength $chain]} {
+            lappend roots [lindex $added $index]/A
+        }
+        estimate_parasitics -placement
+        set estimate  [insertion_mean $clock]
+        set predicted [expr {[dict get $extracted $clock] + $estimate - $start}]
+    }
+
+    # ---- Late tree: larger buffers and inverters ------------------------------
+    # The size that gains most on the mean is taken, one cell at a time.
+    while {$predicted > $target + $insertion_tolerance} {
+        set best ""
+        set best_estimate $estimate
+        foreach name [tree_buffers $clock] {
+            set master [master_of $name]
+            set larger [next_size $master]
+            if {$larger eq ""} continue
+            replace_cell $name $larger
+            set trial [insertion_mean $clock]
+            replace_cell $name $master
+            if {$trial < $best_estimate - 0.002} {
+                set best $name
+                set best_estimate $trial
+            }
+        }
+        if {$best eq ""} break
+        set trial_predicted [expr {[dict get $extracted $clock] + $best_estimate - $start}]
+        if {abs($trial_predicted - $target) >= abs($predicted - $target)} break
+        set master [master_of $best]
+        replace_cell $best [next_size $master]
+        lappend changes [list $clock $best $master [next_size $master]]
+        set estimate  $best_estimate
+        set predicted $trial_predicted
+    }
+    puts $record [format "%-6s %9.3f %12.3f %12.3f" $clock $target [dict get $extracted $clock] $predicted]
+}
+puts $record ""
+foreach change $changes { puts $record [format "%-6s %-40s %-22s %s" {*}$change] }
+close $record
+
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -6,6 +6,7 @@ source flow/setup.tcl
 
 set reports    $::env(FLOW_REPORTS)
 set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "placement"}]
+set stage      [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "cts"}]
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 read_libraries
@@ -167,6 +168,10 @@ set core_figures   [row $report "all registers"         $clk_pins               
 set me_figures     [row $report "ME port registers"     [port_registers {me_*}]   $clk_mean $me_target]
 set output_figures [row $report "output port registers" [port_registers {out_*}]  $clk_mean "within 0.5 of mean"]
 
+set insertion {}
+dict set insertion "clk tree mean"              [lindex $core_figures 2]
+dict set insertion "clk output port registers"  [lindex $output_figures 2]
+
 lassign $core_figures count low mean high
 judge "clk core tree mean" [expr {$count && $mean < 2.3}] [format "%.3f ns" $mean] "under 2.3 ns"
 lassign $me_figures count low mean high
@@ -234,6 +239,7 @@ foreach {clock patterns} {pclk {apb_*} tck {jtag_*}} {
         if {[clock_names $pin] eq $clock} { lappend pins $pin }
     }
     lassign [summary $pins] count low mean high
+    dict set insertion "$clock mean" [expr {$count ? $mean : ""}]
     heading $report "$clock, func"
     row $report "all registers"  $pins                       $mean "-"
     set figures [row $report "port registers" [port_registers $patterns]  $mean "within 0.5 of mean"]
@@ -263,6 +269,43 @@ foreach mode {scan_shift scan_capture} {
     set scan_figures [row $report "scan port registers" $scan_pins  $tck_mean "within 1.5 of mean"]
     judge_spread "tck TAP registers, $mode" $tap_figures $tck_mean 1.5
     judge_spread "tck scan port registers, $mode" $scan_figures $tck_mean 1.5
+}
+
+# ==============================================================================
+# Insertion against release 1.4
+# ==============================================================================
+
+# The chip balances its tree against these figures, so they hold within 0.1 ns at the final stage. Earlier stages
+# are timed on estimates and show them for information only.
+# Release 1.4, run release-6, final layout, same measure
+set reference {
+    "clk tree mean"              1.829
+    "clk output port registers"  1.839
+    "pclk mean"                  0.853
+    "tck mean"                   2.724
+}
+set reference_limit 0.1
+if {[info exists ::env(CLOCK_REFERENCE_SHIFT)]} {
+    dict for {name value} $reference { dict set reference $name [expr {$value + $::env(CLOCK_REFERENCE_SHIFT)}] }
+}
+
+heading $report "Insertion against release 1.4, func" 0
+puts $report [format "%-28s %8s %8s %8s  %s" group ns release_ns diff_ns status]
+dict for {name value} $reference {
+    set figure [dict get $insertion $name]
+    if {$figure eq "" || $figure == 0} {
+        puts $report [format "%-28s %8s %8.3f %8s  %s" $name - $value - [expr {$stage eq "final" ? "FAIL" : "info"}]]
+        if {$stage eq "final"} { judge "release 1.4 $name" 0 "no arrivals" [format "within %.1f of %.3f" $reference_limit [dict get $reference $name]] }
+        continue
+    }
+    set difference [expr {$figure - $value}]
+    set pass [expr {abs($difference) <= $reference_limit}]
+    set status [expr {$stage ne "final" ? "info" : ($pass ? "PASS" : "FAIL")}]
+    puts $report [format "%-28s %8.3f %8.3f %+8.3f  %s" $name $figure $value $difference $status]
+    if {$stage eq "final"} {
+        judge "release 1.4 $name" $pass [format "%.3f ns, %+.3f" $figure $difference] \
+            [format "within %.1f of %.3f" $reference_limit $value]
+    }
 }
 
 # ==============================================================================
