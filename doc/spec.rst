@@ -549,6 +549,51 @@ clock.
    scan_capture  tck               test_mode 1, scan_en 0
    ============  ================  =============================================
 
+11.4 Clock gating
+-----------------
+
+Registers that hold in most cycles are clocked through the clock gate
+wrapper (sg13g2_slgcp_1), which passes the clock while its enable or scan_en
+is high. A gated register takes the same value on the same edge as it would
+on the free-running clock with a load enable. Synchronisers, the handshake
+levels of the crossings, and the skid entries with their ready, fill and
+slot registers on the motion-estimator inputs stay on the free-running
+clock, so that the ME branch of the tree stays short (section 15).
+
+The gates added in release 2.0 outside the vote array (section 15.1) and
+pf_window, and the existing gates that took further registers, are listed
+below.
+
+.. table:: Clock gates of release 2.0
+
+   ========  =====================  ===================================  ===========================================
+   Unit      Gate                   Enable                               Registers
+   ========  =====================  ===================================  ===========================================
+   me_input  field settings gate    field start                          row base of the next field
+   me_input  item gate              item load                            in-field and turn flags
+   apb_regs  response gate          APB setup                            PSLVERR register
+   apb_regs  u_cg_size              FIELD_SIZE write, or presetn         width, height
+                                    asserted
+   apb_regs  u_cg_threshold         VOTE_THRESHOLD write, or presetn     threshold
+                                    asserted
+   apb_regs  u_cg_count             any field-sent or error event        FIELD_COUNT and the three ERROR_COUNT
+                                                                         counters
+   mbist     u_cg_engine            start, or a state other than IDLE    every engine register but the run
+                                                                         synchroniser, settle and run-low-seen
+   ========  =====================  ===================================  ===========================================
+
+The MBIST gate is open from the cycle in which a test starts until the
+engine is back in IDLE. The run synchroniser, the settle register and the
+run-low-seen register stay on the free-running clock, because a start needs
+run seen low after rst_n. An abort by clearing run or by jtag_trst_n leaves
+the engine outside IDLE, so steps 4 and 5 of section 12.3 are clocked and the
+core is released as after rst_n.
+
+The settings gates of the APB side are also open while presetn is asserted,
+and the registers keep their write condition, so the edge that releases
+presetn loads nothing. A saturated error counter is still clocked on its
+event and holds (section 3.5).
+
 12. Test
 ========
 

@@ -117,16 +117,13 @@ module apb_regs
   // within a transfer, so that rdata is always taken before ready is high.
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      ready_q  <= 1'b0;
-      slverr_q <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       ready_q <= respond;
-      if (respond) begin
-        slverr_q <= ~mapped | (apb_write & ~writable);
-      end
     end
   end
 
+  // Response
   logic rdata_gclk;
 
   clock_gate u_cg_rdata (
@@ -135,6 +132,14 @@ module apb_regs
     .scan_en (scan_en),
     .gclk    (rdata_gclk)
   );
+
+  always_ff @(posedge rdata_gclk or negedge presetn) begin
+    if (!presetn) begin
+      slverr_q <= 1'b0;
+    end else begin
+      slverr_q <= ~mapped | (apb_write & ~writable);
+    end
+  end
 
   always_ff @(posedge rdata_gclk) begin
     rdata_q <= read_value;
@@ -164,19 +169,43 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge pclk or negedge presetn) begin
+  // The settings gates also open while presetn is low, so that the reset
+  // values load on a clock edge as well. A two-state simulation that starts
+  // with the reset synchroniser already low sees no falling edge to load them.
+  // The write conditions stay on the registers, so that the edge that
+  // releases the reset loads nothing, whichever of the two arrives first.
+  logic size_gclk;
+  logic threshold_gclk;
+
+  clock_gate u_cg_size (
+    .clk     (pclk),
+    .enable  (size_write | ~presetn),
+    .scan_en (scan_en),
+    .gclk    (size_gclk)
+  );
+
+  clock_gate u_cg_threshold (
+    .clk     (pclk),
+    .enable  (threshold_write | ~presetn),
+    .scan_en (scan_en),
+    .gclk    (threshold_gclk)
+  );
+
+  always_ff @(posedge size_gclk or negedge presetn) begin
     if (!presetn) begin
-      width_q     <= WIDTH_RESET;
-      height_q    <= HEIGHT_RESET;
+      width_q  <= WIDTH_RESET;
+      height_q <= HEIGHT_RESET;
+    end else if (size_write) begin
+      width_q  <= width_clamped;
+      height_q <= height_clamped;
+    end
+  end
+
+  always_ff @(posedge threshold_gclk or negedge presetn) begin
+    if (!presetn) begin
       threshold_q <= THRESHOLD_RESET;
-    end else begin
-      if (size_write) begin
-        width_q  <= width_clamped;
-        height_q <= height_clamped;
-      end
-      if (threshold_write) begin
-        threshold_q <= apb_wdata[5:0];
-      end
+    end else if (threshold_write) begin
+      threshold_q <= apb_wdata[5:0];
     end
   end
 
@@ -304,8 +333,18 @@ module apb_regs
   logic [7:0]  count_err_q;
   logic [7:0]  phase_err_q;
   logic [7:0]  flag_err_q;
+  logic        count_gclk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A saturated error counter is still clocked on its event and holds
+  // through its compare, so the gate enable holds no compare of its own.
+  clock_gate u_cg_count (
+    .clk     (clk),
+    .enable  (field_sent_event | err_count_event | err_phase_event | err_flag_event),
+    .scan_en (scan_en),
+    .gclk    (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk or negedge rst_n) begin
     if (!rst_n) begin
       fields_q    <= '0;
       count_err_q <= '0;

@@ -5,6 +5,7 @@
 module mbist (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              ctrl_run,
   input  logic              ctrl_port,
@@ -44,16 +45,6 @@ module mbist (
     .q     (run_sync)
   );
 
-  // A start needs run seen low after the synchroniser has settled, so that a
-  // core reset with run still set does not start a second test.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settle_q <= '0;
-    end else begin
-      settle_q <= {settle_q[0], 1'b1};
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
@@ -84,6 +75,7 @@ module mbist (
   logic [8:0]   fail_addr_q;
   logic [19:0]  bist_en_q;
 
+  logic         engine_clk;
   logic         start;
   logic         valid_selection;
   logic         mismatch;
@@ -94,6 +86,32 @@ module mbist (
 
   assign start           = (state_q == IDLE) & run_low_seen_q & run_sync;
   assign valid_selection = (macro_q <= 4'd13) & ~(port_q & ~macro_q[3]);
+
+  // A start needs run seen low after the synchroniser has settled, so that a
+  // core reset with run still set does not start a second test.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q       <= '0;
+      run_low_seen_q <= 1'b0;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+      if (settle_q[1] & ~run_sync) begin
+        run_low_seen_q <= 1'b1;
+      end else if (start) begin
+        run_low_seen_q <= 1'b0;
+      end
+    end
+  end
+
+  // The settle, run-low-seen and run synchroniser flops above stay on the free
+  // clock. The rest runs from a start to the end of DISABLE, so that a run
+  // aborted by the TAP reset still drains and releases the core.
+  clock_gate u_cg_engine (
+    .clk     (clk),
+    .enable  (start | (state_q != IDLE)),
+    .scan_en (scan_en),
+    .gclk    (engine_clk)
+  );
 
   // March element, address and operation
   logic [2:0] element_q;
@@ -135,30 +153,23 @@ module mbist (
   // and even elements read 1, so one bit of the element gives the data.
   assign write_next = (element_next == 3'd0) | second_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q        <= IDLE;
-      wait_q         <= '0;
-      abort_q        <= 1'b0;
-      run_low_seen_q <= 1'b0;
-      port_q         <= 1'b0;
-      macro_q        <= '0;
-      hold_q         <= 1'b0;
-      restart_q      <= 1'b0;
-      done_q         <= 1'b0;
-      fail_q         <= 1'b0;
-      fail_addr_q    <= '0;
-      bist_en_q      <= '0;
-      men_q          <= 1'b0;
-      wen_q          <= 1'b0;
-      ren_q          <= 1'b0;
+      state_q     <= IDLE;
+      wait_q      <= '0;
+      abort_q     <= 1'b0;
+      port_q      <= 1'b0;
+      macro_q     <= '0;
+      hold_q      <= 1'b0;
+      restart_q   <= 1'b0;
+      done_q      <= 1'b0;
+      fail_q      <= 1'b0;
+      fail_addr_q <= '0;
+      bist_en_q   <= '0;
+      men_q       <= 1'b0;
+      wen_q       <= 1'b0;
+      ren_q       <= 1'b0;
     end else begin
-      if (settle_q[1] & ~run_sync) begin
-        run_low_seen_q <= 1'b1;
-      end else if (start) begin
-        run_low_seen_q <= 1'b0;
-      end
-
       if ((state_q != IDLE) & ~run_sync) begin
         abort_q <= 1'b1;
       end
@@ -249,7 +260,7 @@ module mbist (
   end
 
   // Sequencer data without reset, set up in ENABLE before any use
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (start) begin
       select_q <= ctrl_port ? 5'(ctrl_macro) + 5'd6 : 5'(ctrl_macro);
     end
@@ -271,7 +282,7 @@ module mbist (
   // --------------------------------------------------------------------------
 
   // A read presented in cycle n is in the capture register in cycle n + 2
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid_q <= '0;
     end else begin
@@ -279,7 +290,7 @@ module mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     check_expect_q  <= {check_expect_q[0], data_q};
     check_addr_q[0] <= addr_q;
     check_addr_q[1] <= check_addr_q[0];

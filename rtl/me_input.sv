@@ -224,35 +224,18 @@ module me_input
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_field        <= 1'b0;
-      turn_next       <= 1'b0;
       drop_armed      <= 2'b00;
-      next_base       <= '0;
-      next_base17     <= 5'd0;
       item_valid      <= 1'b0;
       err_count_event <= 1'b0;
       err_phase_event <= 1'b0;
       err_flag_event  <= 1'b0;
     end else begin
-      if (start_field)
-        in_field <= 1'b1;
-      else if (load_token | finish_field)
-        in_field <= 1'b0;
-
-      if (load_vector)
-        turn_next <= ~load_stream;
-
       if (finish_field)
         drop_armed <= 2'b11;
       else if (load_token)
         drop_armed <= 2'b00;
       else
         drop_armed <= drop_armed & ~fall_out & ~(pop & {2{count_event}});
-
-      if (start_field) begin
-        next_base   <= next_base + ROW_BITS'(cfg_height) + ROW_BITS'(BLANK_ROWS);
-        next_base17 <= reduce_mod17(base_step);
-      end
 
       if (load_vector | load_token)
         item_valid <= 1'b1;
@@ -282,9 +265,18 @@ module me_input
     field_phase     <= head_phase[PREV];
   end
 
+  // Row base of the next field
+  always_ff @(posedge field_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_base   <= '0;
+      next_base17 <= 5'd0;
+    end else begin
+      next_base   <= next_base + ROW_BITS'(cfg_height) + ROW_BITS'(BLANK_ROWS);
+      next_base17 <= reduce_mod17(base_step);
+    end
+  end
+
   // ---------------------------------------------------------------- item register
-  // A token marks a field that ended early. It carries the field's last row,
-  // so the rows that received no input still count as projected.
   logic                   item_clk;
 
   clock_gate u_item_gate (
@@ -294,6 +286,24 @@ module me_input
     .gclk    (item_clk)
   );
 
+  // Field and turn flags change only when an item is loaded
+  always_ff @(posedge item_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_field  <= 1'b0;
+      turn_next <= 1'b0;
+    end else begin
+      if (start_field)
+        in_field <= 1'b1;
+      else if (load_token | finish_field)
+        in_field <= 1'b0;
+
+      if (load_vector)
+        turn_next <= ~load_stream;
+    end
+  end
+
+  // A token marks a field that ended early. It carries the field's last row,
+  // so the rows that received no input still count as projected.
   always_ff @(posedge item_clk) begin
     item_token     <= load_token;
     item_first     <= start_field;

@@ -845,6 +845,7 @@ module myrtle_vfi
   mbist u_mbist (
     .clk          (core_clk),
     .rst_n        (core_sync_rst_n),
+    .scan_en      (scan_en),
     .ctrl_run     (mbist_run),
     .ctrl_port    (mbist_port),
     .ctrl_macro   (mbist_macro),
