@@ -240,3 +240,45 @@ finding below changed the plan before work began.
                    the new configuration in the run table, so the  its rows are committed before the release run.  release-6
                    first release run of the fix cannot pass.
    ====  ========  ==============================================  ==============================================  =====================================
+
+The fix's scripts and checks named in the table belong to release 1.4 and are
+built from its commit (05e71c2).
+
+1.7 Review of the release 2.0 plan
+----------------------------------
+
+The plan for release 2.0, a new implementation for lower power on the
+sustained workload with the function, outline, pins and supply taps of
+release 1.4, was reviewed against the requirements, the released RTL,
+specification, integration notes and sign-off configuration, the release 1.4
+sign-off power table and activity, the macro and cell Liberty, and the
+sign-off command's documentation. Each finding below changed the plan before
+work began.
+
+.. table:: Release 2.0 review
+
+   ====  ========  ==============================================  ==============================================  =====================================
+   Id    Severity  Failing case                                    Fix                                             Covered by
+   ====  ========  ==============================================  ==============================================  =====================================
+   W1    high      Sign-off weights each SRAM state by the         SRAM access energy is counted edge by edge on   macro-count, macro-power-toml,
+                   product of the pin duties. PF WEN and REN are   the workload and given to sign-off as its       macro-power-check and its bad twin
+                   exclusive and only high with MEN, so 1.55 mW    per-macro power input, with an own check that   (one bank +10%); run power-1 gives
+                   of accesses a bank is booked as 0.27 mW, and    sign-off's macro power equals the count within  release 1.4 at 38.166 mW counted
+                   WEN and REN held low with MEN low would cut     1%. The target is 90% of release 1.4 counted
+                   the booked WB power by 3.28 mW while real       the same way, 34.4 mW.
+                   power fell by 0.58 mW.
+   W2    high      The Liberty fanout limit of 8 binds clock nets  Leaves stay at eight sinks at most; clock       clock-tree (fails on a cell over
+                   at sign-off, so a leaf of nine sinks fails.     power is saved above the leaves.                eight sinks) and clock-tree-bad;
+                                                                                                                   sign-off electrical
+   W3    high      The chip balances its tree against the          clk mean, output port registers, pclk and tck   clock report on the final layout
+                   block's insertion figures; a lower latency      stay within 0.1 ns of release 1.4's; views are  (four insertion checks) and
+                   plan launches out_* early at the chip and       compared with release 1.4's.                    clock-insertion-bad; check-dropin
+                   moves every arc of the timing model.                                                            and check-dropin-bad
+   W4    medium    Gating MBIST on the synchronised run never      Run synchroniser, settle and run-low-seen       bench runs mbist and resets;
+                   starts a run after rst_n; gating on a state     registers stay on the free clock; the rest is   formal-mbist; netlist-mbist on the
+                   other than IDLE never leaves IDLE; after an     gated on start or a state other than IDLE.      routed netlist
+                   abort the clock stops with BIST enable set.
+   W5    medium    A gate at the root of each 32-entry skid slot   Skid entries, ready and fill registers stay on  clock report (ME port registers
+                   puts 0.29 to 0.37 ns above four leaves and      the ungated ME branch.                          under 1.85 ns) and fill-timing on
+                   takes the ME branch over its 1.85 ns limit.                                                     the fill extraction
+   ====  ========  ==============================================  ==============================================  =====================================

@@ -26,3 +26,4 @@ eco1-1,bc74294,metal fix eco1 (development),+0.07,0.00,+0.08,0,0,717290,56.0,flo
 eco1-record,c032f73,sign-off (record),+0.328,0.000,+0.033,0,47,717290,56.0,signoff --record on myrtle_vfi_eco1: 31 checks pass; drc fails on 47 M2Fil.c to M5Fil.c markers (release 1.3 fill 0.405 um from wires routed off their guide's layer); 14 figures recorded; 79 min
 release-6,05e71c2,sign-off (release),+0.328,0.000,+0.033,0,0,717290,56.0,make signoff --release from a clean checkout and empty build: SIGNOFF PASS for myrtle_vfi (32 checks) and myrtle_vfi_eco1 (33 checks; frozen 0 cells changed and 63 nets rerouted); base checksums equal release 1.3; every own check of the eco1 layout passes incl. 64 of 64 timed runs; GDS comparison changes only Via1-4 and Metal2-5; 5158 s
 density-2,05e71c2,sign-off DRC (density configuration),,,,,0,,,signoff --only drc under signoff/myrtle_vfi_eco1_density.toml on the 1.4 GDS (3a5372ba): main and extra rules clean; density: TM2.c only (open by its pending row); 3462 s
+power-1,05e71c2,sign-off power and IR (release 1.4 counted),,,,,,,,release 1.4 layout under its own configuration plus the counted SRAM power input (PF 1.2734 mW a bank): power_mw 38.166 (27.979 as reported); IR drop 0.378% (4.539 mV); macro-power-check PASS; 1067 s

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_notes.rst : release 1.4 of the block
+.. release_notes_1.4.rst : release 1.4 of the block
 .. ===========================================================================
 
 ==================================
@@ -198,3 +198,34 @@ Coupling to the clock nets
 As in release 1.3: no stuck-at pattern set and no fault coverage of the
 standard-cell logic. ATPG for release 1.4 must read the routed netlist of
 release 1.4 (test description, section 5.1).
+
+7. Correction of the power figures
+==================================
+
+The sign-off power analysis weights each state of an SRAM clock edge (MEN,
+WEN and REN together) by the product of the three pins' duty cycles, as if
+they were independent. In the PF banks WEN and REN are exclusive and only
+high with MEN (duties 0.073, 0.104 and 0.177), so each bank's accesses are
+booked at a fraction of their energy. This is a fault of the command's power
+model for this design. The WB banks are booked correctly, because each of
+their ports ties one enable high.
+
+Counted edge by edge on the workload (design review W1), a PF bank's accesses
+cost 1.549 mW, where the analysis books 0.360 mW for the whole bank. The
+release 1.4 power is therefore 38.166 mW and not 27.979 mW, and the static
+IR drop at that power is 0.378% (4.54 mV) and not 0.324% (3.89 mV). Both
+corrected figures come from run power-1: the release 1.4 layout of commit
+05e71c2 under its own sign-off configuration with the counted SRAM power
+added through the command's per-macro power input. The breakdown by group is
+tabled in doc/generated/power_table_release-6.rst.
+
+.. table:: Power of release 1.4 on the workload
+
+   ======================  ============  ============
+   Figure                  As reported   Counted
+   ======================  ============  ============
+   PF banks                2.888 mW      13.075 mW
+   WB banks                3.607 mW      3.607 mW
+   Block                   27.979 mW     38.166 mW
+   IR drop, static         0.324%        0.378%
+   ======================  ============  ============
