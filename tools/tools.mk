@@ -28,3 +28,7 @@ EQUIV         := eqcheck
 # ---- Hooks --------------------------------------------------------------------
 LOG_CHECK     := tools/check_log.sh
 FOUR_STATE_RUN   = tools/four_state.sh
+
+# ---- Power estimate -------------------------------------------------------------
+POWER_SIM      := tools/power_sim.sh
+POWER_PNR_RUN   = $(PNR) -exit -no_splash -threads 1
