@@ -511,7 +511,8 @@ own-checks: $(call built,$(FLOW_DIR)/final.gds)
 	exit $$failed
 
 # The layout with its views and patterns rebuilt, then the sign-off command and the project's own checks side by
-# side, each with its own log and the timed runs six at once. SIGNOFF_FLAGS goes to the sign-off run, and
+# side, each with its own log and the timed runs six at once, the SRAM count among the checks. The macro power
+# check reads the sign-off run once it has ended. SIGNOFF_FLAGS goes to the sign-off run, and
 # SIGNOFF_FLAGS=--record renews its rows in runs/signoff.csv.
 $(if $(and $(filter signoff,$(MAKECMDGOALS)),$(LAYOUT_TAG)),$(error make signoff judges the base layout; run it without LAYOUT))
 
@@ -527,12 +528,14 @@ signoff: $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_FILE) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff_full \
 	    > $(SIGNOFF_LOGS)/signoff.log 2>&1 & signoff_lane=$$!; \
 	{ status=0; \
+	  $(MAKE) --no-print-directory macro-count || status=1; \
 	  $(MAKE) --no-print-directory own-checks TIMED_JOBS=$(SIGNOFF_TIMED_JOBS) || status=1; \
 	  $(MAKE) --no-print-directory own-mutants own-mutants-bad || status=1; \
 	  exit $$status; } > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks_lane=$$!; \
 	wait $$signoff_lane || failed=1; \
 	wait $$checks_lane || failed=1; \
 	cat $(SIGNOFF_LOGS)/signoff.log $(SIGNOFF_LOGS)/checks.log; \
+	$(MAKE) --no-print-directory macro-power-check macro-power-check-bad RUN=$(BUILD_ROOT)/signoff_full || failed=1; \
 	exit $$failed
 
 signoff-timing: $(FLOW_DIR)/final.gds
@@ -732,6 +735,7 @@ include tests/fill_timing/fill_timing.mk
 include tests/mutants/mutants.mk
 include tests/dropin/dropin.mk
 include tests/power/power.mk
+include tests/power_estimate/estimate.mk
 
 # ---- Document tables ----------------------------------------------------------
 # The chain table of the test description and the pin table of the integration notes, from the chain file and
