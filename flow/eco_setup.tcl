@@ -17,11 +17,6 @@ set setup_margin 0.25
 
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
-read_spef $::env(FLOW_SPEF)_slow.spef
-set before [sta::worst_slack -max]
-repair_timing -setup -setup_margin $setup_margin
-set after [sta::worst_slack -max]
 
 # ==============================================================================
 # Clock insertion trim
@@ -192,6 +187,14 @@ read_spef $trim_spef
 file delete $trim_spef
 set extracted    {}
 foreach {clock target} $insertion_targets { dict set extracted $clock [insertion_mean $clock] }
+
+# ---- Setup repair ---------------------------------------------------------------
+# The trees are measured first, because the extractor refuses a layout whose repaired nets are not yet routed.
+estimate_parasitics -global_routing
+read_spef $::env(FLOW_SPEF)_slow.spef
+set before [sta::worst_slack -max]
+repair_timing -setup -setup_margin $setup_margin
+set after [sta::worst_slack -max]
 estimate_parasitics -placement
 
 set record [open $reports/clock_insertion.txt w]
