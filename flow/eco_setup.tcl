@@ -23,11 +23,15 @@ global_route -start_incremental
 # ==============================================================================
 
 # The chip balances its own tree against release 1.4's insertion figures, and the tree builder aims at none of them.
-# tck reaches the TAP registers as late as the core registers behind the clock mux, and pclk comes out where its
-# gates put it, so both are measured here on the extraction and trimmed. A tree that is early gets buffers in front
-# of each branch that reaches no clock mux, and a late one gets its buffers and inverters sized up. Each step is
-# timed on placement estimates against the same estimate before it, which cancels their error on the long wires.
-set insertion_targets {tck 2.724 pclk 0.853}
+# tck reaches the TAP registers as late as the core registers behind the clock mux, and clk and pclk come out where
+# their gates put them, so all three are measured here on the extraction and trimmed. A tree that is early gets
+# buffers in front of each branch that reaches no clock mux, which for clk and pclk is the root behind their mux, so
+# the whole tree moves and its skew stays. A late tck or pclk tree is sized up, and pclk may lose buffers; clk has
+# too many for that search, so a late clk tree is left to the clock report to fail. Each step is timed on placement
+# estimates against the same estimate before it, which cancels their error on the long wires.
+set insertion_targets {clk 1.829 tck 2.724 pclk 0.853}
+set sized_clocks      {tck pclk}
+set removal_clocks    {pclk}
 set insertion_tolerance 0.02
 
 proc pin_latency {pin} {
@@ -177,6 +181,51 @@ proc take_out {name} {
     odb::dbNet_destroy $out
 }
 
+proc input_net {name} {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+# Input pins that the buffer drives, when all of them are tree cells; leaf drivers give an empty list
+proc buffer_loads {name} {
+    set loads {}
+    foreach iterm [[output_net [[ord::get_db_block] findInst $name]] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[tree_kind [[[$iterm getInst] getMaster] getName]] eq "sink"} { return {} }
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $loads
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr count } }
+    return $count
+}
+
+proc driver_kind {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [tree_kind [[[$iterm getInst] getMaster] getName]] }
+    }
+    return ""
+}
+
+# Puts a taken-out buffer back on its loads, at its place and under its own cell and net names
+proc restore_buffer {master loads location name net_name} {
+    set block   [ord::get_db_block]
+    set microns [$block getDbUnitsPerMicron]
+    lassign $location x y
+    set new [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
+        -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+        -buffer_name ${name}_back -net_name ${name}_back]
+    set inst [$block findInst [get_full_name $new]]
+    [output_net $inst] rename $net_name
+    $inst rename $name
+    return $name
+}
+
 set delay_cells  {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
 # The trees are measured as the clock report measures them, on the layout tool's own extraction. The sign-off
 # extraction read above puts them 0.1 to 0.15 ns later, and release 1.4's figures were taken the other way.
@@ -248,10 +297,14 @@ foreach {clock target} $insertion_targets {
     }
 
     # ---- Late tree: larger buffers and inverters ------------------------------
-    # The size that gains most on the mean is taken, one cell at a time.
-    while {$predicted > $target + $insertion_tolerance} {
+    # Of every cell one size up, and for pclk every buffer taken out, the move that brings the mean nearest the
+    # target is made, one at a time, while it brings the mean nearer. A buffer goes only where its driver can take its
+    # loads within the fanout limit of 8, and saves a whole stage on its branch. Taking one out and back leaves its
+    # net to be routed again, so the other trees are only sized.
+    set distance [expr {abs($predicted - $target)}]
+    while {$clock in $sized_clocks && $predicted > $target + $insertion_tolerance} {
         set best ""
-        set best_estimate $estimate
+        set best_distance $distance
         foreach name [tree_buffers $clock] {
             set master [master_of $name]
             set larger [next_size $master]
@@ -259,19 +312,49 @@ foreach {clock target} $insertion_targets {
             replace_cell $name $larger
             set trial [insertion_mean $clock]
             replace_cell $name $master
-            if {$trial < $best_estimate - 0.002} {
-                set best $name
+            set trial_distance [expr {abs([dict get $extracted $clock] + $trial - $start - $target)}]
+            if {$trial < $estimate - 0.002 && $trial_distance < $best_distance - 0.001} {
+                set best [list size $name]
+                set best_distance $trial_distance
+                set best_estimate $trial
+            }
+        }
+        foreach name [expr {$clock in $removal_clocks ? [tree_buffers $clock] : {}}] {
+            set master [master_of $name]
+            if {![string match sg13g2_buf_* $master]} continue
+            if {[lmap item [get_property [get_pins $name/X] clocks] { get_name $item }] ne $clock} continue
+            set loads [buffer_loads $name]
+            if {![llength $loads] || [llength $loads] != [llength [get_pins -quiet $loads]]} continue
+            set driver_net [input_net $name]
+            if {[driver_kind $driver_net] ne "buffer" || [llength $loads] + [load_count $driver_net] - 1 > 8} continue
+            set location [[[ord::get_db_block] findInst $name] getLocation]
+            set net_name [[output_net [[ord::get_db_block] findInst $name]] getName]
+            take_out $name
+            estimate_parasitics -placement
+            set trial [insertion_mean $clock]
+            restore_buffer $master $loads $location $name $net_name
+            estimate_parasitics -placement
+            set trial_distance [expr {abs([dict get $extracted $clock] + $trial - $start - $target)}]
+            if {$trial < $estimate - 0.002 && $trial_distance < $best_distance - 0.001} {
+                set best [list remove $name]
+                set best_distance $trial_distance
                 set best_estimate $trial
             }
         }
         if {$best eq ""} break
-        set trial_predicted [expr {[dict get $extracted $clock] + $best_estimate - $start}]
-        if {abs($trial_predicted - $target) >= abs($predicted - $target)} break
-        set master [master_of $best]
-        replace_cell $best [next_size $master]
-        lappend changes [list $clock $best $master [next_size $master]]
+        lassign $best move name
+        set master [master_of $name]
+        if {$move eq "remove"} {
+            take_out $name
+            estimate_parasitics -placement
+            lappend changes [list $clock $name $master removed]
+        } else {
+            replace_cell $name [next_size $master]
+            lappend changes [list $clock $name $master [next_size $master]]
+        }
         set estimate  $best_estimate
-        set predicted $trial_predicted
+        set predicted [expr {[dict get $extracted $clock] + $estimate - $start}]
+        set distance  $best_distance
     }
     puts $record [format "%-6s %9.3f %12.3f %12.3f" $clock $target [dict get $extracted $clock] $predicted]
 }
