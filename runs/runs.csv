@@ -27,3 +27,4 @@ eco1-record,c032f73,sign-off (record),+0.328,0.000,+0.033,0,47,717290,56.0,signo
 release-6,05e71c2,sign-off (release),+0.328,0.000,+0.033,0,0,717290,56.0,make signoff --release from a clean checkout and empty build: SIGNOFF PASS for myrtle_vfi (32 checks) and myrtle_vfi_eco1 (33 checks; frozen 0 cells changed and 63 nets rerouted); base checksums equal release 1.3; every own check of the eco1 layout passes incl. 64 of 64 timed runs; GDS comparison changes only Via1-4 and Metal2-5; 5158 s
 density-2,05e71c2,sign-off DRC (density configuration),,,,,0,,,signoff --only drc under signoff/myrtle_vfi_eco1_density.toml on the 1.4 GDS (3a5372ba): main and extra rules clean; density: TM2.c only (open by its pending row); 3462 s
 power-1,05e71c2,sign-off power and IR (release 1.4 counted),,,,,,,,release 1.4 layout under its own configuration plus the counted SRAM power input (PF 1.2734 mW a bank): power_mw 38.166 (27.979 as reported); IR drop 0.378% (4.539 mV); macro-power-check PASS; 1067 s
+power-2,3c1332e,sign-off power (release 2.0 layout),,,,,,,,signoff --only power on the routed layout with every change of the revision; counted 32.702 mW (release 1.4: 38.166); trials 35.084 and 34.912 on partial changes; macro-power-check PASS (PF 10.8195/10.8197 mW WB 3.0216/3.0215 mW); macro_mw regenerated (PF 1.0770 WB 0.4467)
