@@ -98,7 +98,7 @@ STAGE_ENV     = FLOW_REPORTS=$(REPORTS) FLOW_INPUT=$(1) FLOW_OUTPUT=$@
 floorplan: $(BASE_FLOW)/floorplan.odb
 
 $(BASE_FLOW)/floorplan.odb: $(NETLIST) FORCE
-	$(call stage,floorplan,$(NETLIST) flow/floorplan.tcl $(STAGE_FILES),\
+	$(call stage,floorplan,$(NETLIST) flow/floorplan.tcl views/release_1.4/myrtle_vfi.lef $(STAGE_FILES),\
 	    FLOW_NETLIST=$(NETLIST) FLOW_DEF=$(BASE_FLOW)/floorplan.def $(call STAGE_ENV,) $(PNR_RUN) flow/floorplan.tcl)
 
 # ---- Scan flop swap -----------------------------------------------------------

@@ -828,6 +828,33 @@ their budget counts from the clock pin. Clocking the SRAMs early relieves the
 0.85 to 1.05 ns hold time of their address and data pins and adds margin to
 the read. scan_en is built as a buffer tree.
 
+From release 2.0 the chip's view of the tree is held to release 1.4's. The
+mean insertion of clk over all registers, of the output port registers, of
+pclk and of tck in the functional mode must each stay within 0.1 ns of the
+release 1.4 figures below, measured by the clock report on the routed layout
+at the slow corner, because the chip balances its own tree against them.
+
+.. table:: Insertion held from release 1.4 (slow corner)
+
+   ==========================  ===========  =========
+   Group                       Release 1.4  Tolerance
+   ==========================  ===========  =========
+   clk, all registers          1.829 ns     0.1 ns
+   clk, output port registers  1.839 ns     0.1 ns
+   pclk, all registers         0.853 ns     0.1 ns
+   tck, functional registers   2.724 ns     0.1 ns
+   ==========================  ===========  =========
+
+The tree builder aims at no mean of its own, and the clock gates of release
+2.0 made its tree deeper and later. The tree is therefore built with a
+relaxed leaf slew aim (load ratio 0.75) and sink clusters of at most 150 um,
+which puts the clk mean close to the figure above, and the ECO setup stage
+trims each clock on the routed layout's extraction: an early tree gets a
+delay chain behind its clock mux or at the root of its own branch, and a late
+tck or pclk tree is sized up or, for pclk, loses buffers whose driver can
+take their loads within the fanout limit of 8. Leaves keep at most eight
+sinks, the Liberty fanout limit that sign-off applies to clock nets.
+
 15.1 Clock gating of the vote array
 -----------------------------------
 
@@ -884,7 +911,13 @@ line, VDD 10 um left and VSS 10 um right of each point.
 
 The static drop limit is 2% of the supply at 1.25 times the workload's power,
 so 1.6% at the workload's power, which is what sign-off measures. At the
-typical 1.2 V this is 19.2 mV on each rail.
+typical 1.2 V this is 19.2 mV on each rail. The workload's power is the one
+with each SRAM's access energy counted from its enable states, given to the
+sign-off analysis through its per-macro power input, because the analysis
+alone weights each SRAM state by the product of the enable duties and books
+the PF banks at a fraction of their energy (design review W1). Release 1.4
+drew 38.17 mW counted (27.98 mW as booked) and release 2.0 draws 32.70 mW
+(run power-2), at most 34.4 mW by the goal of release 2.0.
 
 17. Timing budgets
 ==================
@@ -1024,20 +1057,25 @@ notes, section 8.
 
 The charge drawn from the supply in one cycle is Q = P / (V f), at 1.2 V and
 118.8 MHz. The powers below are those of the workload in the sign-off power
-analysis of run release-1. The SRAM macros carry the capacitance of their own
-arrays and are not counted.
+analysis, of run release-1 for the decap sizing and of run power-2 for
+release 2.0, whose SRAM power is counted from the enable states (section
+16). The SRAM macros carry the capacitance of their own arrays and are not
+counted.
 
 .. table:: Charge per cycle
 
-   =======================  ========  =========
-   Group                    Power     Charge
-   =======================  ========  =========
-   block                    28.55 mW  200.3 pC
-   SRAM macros              6.49 mW   45.6 pC
-   logic without the SRAMs  22.06 mW  154.7 pC
-   clock tree               6.93 mW   48.6 pC
-   vote array               4.55 mW   31.9 pC
-   =======================  ========  =========
+   =======================  ==================  ==================
+   Group                    Run release-1       Run power-2
+   =======================  ==================  ==================
+   block                    28.55 mW, 200.3 pC  32.70 mW, 229.4 pC
+   SRAM macros              6.49 mW, 45.6 pC    13.85 mW, 97.1 pC
+   logic without the SRAMs  22.06 mW, 154.7 pC  18.85 mW, 132.2 pC
+   clock tree               6.93 mW, 48.6 pC    5.58 mW, 39.1 pC
+   vote array               4.55 mW, 31.9 pC    3.87 mW, 27.1 pC
+   =======================  ==================  ==================
+
+The logic of release 2.0 draws less charge than the sizing below assumes, so
+the decap requirement of section 19.3 is kept as derived from run release-1.
 
 19.2 Droop allowance
 --------------------

@@ -307,6 +307,44 @@ with two edits that it must reject: one that matches no line, and the limit
 written as 8'd255, which changes nothing and survives. It passes only when
 the check fails with the outcomes that the list's @expect lines give.
 
+4.3 Own mutants of release 2.0
+------------------------------
+
+The logic that release 2.0 added for power (the PF write skip, the clock gate
+enables) changes the ports' behaviour only where it is wrong, and the
+sign-off command's draw of about fifty mutants seldom lands on it. Each
+change therefore has its own list of mutants in tests/mutants, run by make
+own-mutants in the same way as the saturation list. Every list must end with
+every mutant killed. Mutants that only turn a saving off (a gate forced open,
+a skip never taken) change no port behaviour and cannot be killed by any
+bench case, so they are not listed; the lists say so where it applies. The
+lists and their outcome on the release 2.0 RTL are given below.
+
+.. table:: Own mutant lists, make own-mutants
+
+   ====================  ===================  ========  =======  ======
+   List                  File                 Case      Mutants  Killed
+   ====================  ===================  ========  =======  ======
+   saturation            rtl/apb_regs.sv      saturate  12       12
+   pf_suppress           rtl/pf_rmw.sv        workload  15       15
+   vote_gates            rtl/vote_array.sv    stalls    15       15
+   vote_reads            rtl/vote_window.sv   edges     11       11
+   pf_window_gates       rtl/pf_window.sv     edges     7        7
+   gates_mbist           rtl/mbist.sv         mbist     5        5
+   gates_me_input        rtl/me_input.sv      errors    4        4
+   gates_apb_settings    rtl/apb_regs.sv      apb       4        4
+   gates_apb_counters    rtl/apb_regs.sv      errors    4        4
+   ====================  ===================  ========  =======  ======
+
+The 77 runs take 4 minutes 24 s at four at once on a shared machine. Two
+limits were found while writing the lists. The projector limit lifted at the
+start of a period instead of its end (pf_window_gates, limit_on_take)
+survives the fields, motion and workload cases and is killed only by edges,
+so the rule of specification section 8.3 rests on one case. Removing the
+presetn term from the APB size gate survives in the project simulator, which
+starts from unknown values and sees a falling reset edge, and is killed only
+by the two-state bench of the sign-off command, so it is not an own mutant.
+
 5. Runs of record
 =================
 

@@ -26,8 +26,9 @@ global_route -start_incremental
 # tck reaches the TAP registers as late as the core registers behind the clock mux, and clk and pclk come out where
 # their gates put them, so all three are measured here on the extraction and trimmed. A tree that is early gets
 # buffers in front of each branch that reaches no clock mux, which for clk and pclk is the root behind their mux, so
-# the whole tree moves and its skew stays. A late tck or pclk tree is sized up, and pclk may lose buffers; clk has
-# too many for that search, so a late clk tree is left to the clock report to fail. Each step is timed on placement
+# the whole tree moves and its skew stays. A late tck or pclk tree is sized up cell by cell, and pclk may lose
+# buffers. clk has too many cells for that search, and sizing whole levels of it up was seen to cut the SRAM clock
+# lead below 0.3 ns, so a late clk tree is left to the clock report. Each step is timed on placement
 # estimates against the same estimate before it, which cancels their error on the long wires.
 set insertion_targets {clk 1.829 tck 2.724 pclk 0.853}
 set sized_clocks      {tck pclk}
@@ -226,6 +227,34 @@ proc restore_buffer {master loads location name net_name} {
     return $name
 }
 
+# Lead of every SRAM clock pin on the core tree's mean, and the leaf buffers that drive SRAM clock pins alone
+proc sram_leads {} {
+    set mean  [insertion_mean clk]
+    set leads {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_*"] -filter "name =~ *CLK"] {
+        set value [pin_latency $pin]
+        if {$value ne ""} { dict set leads [get_full_name $pin] [expr {$mean - $value}] }
+    }
+    return $leads
+}
+
+proc sram_drivers {} {
+    set drivers {}
+    foreach pin [dict keys [sram_leads]] {
+        set net [get_nets -of_objects [get_pins $pin]]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_full_name [get_property $driver instance]]
+        if {[tree_kind [master_of $cell]] ne "buffer"} continue
+        set only_sram 1
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            if {![string match RM_* [get_property [get_property $load instance] ref_name]]} { set only_sram 0 }
+        }
+        if {$only_sram} { dict lappend drivers $cell $pin }
+    }
+    return $drivers
+}
+
 set delay_cells  {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
 # The trees are measured as the clock report measures them, on the layout tool's own extraction. The sign-off
 # extraction read above puts them 0.1 to 0.15 ns later, and release 1.4's figures were taken the other way.
@@ -236,6 +265,7 @@ read_spef $trim_spef
 file delete $trim_spef
 set extracted    {}
 foreach {clock target} $insertion_targets { dict set extracted $clock [insertion_mean $clock] }
+set sram_lead_extracted [sram_leads]
 
 # ---- Setup repair ---------------------------------------------------------------
 # The trees are measured first, because the extractor refuses a layout whose repaired nets are not yet routed.
@@ -358,6 +388,61 @@ foreach {clock target} $insertion_targets {
     }
     puts $record [format "%-6s %9.3f %12.3f %12.3f" $clock $target [dict get $extracted $clock] $predicted]
 }
+
+# ---- SRAM clock lead ------------------------------------------------------------
+# The SRAM clock pins hang on leaf buffers of their own. Where the routed tree leaves a pin less than 0.33 ns ahead
+# of the core mean (the target is 0.3 to 0.5 ns), its leaf buffer takes its input one stage further up the tree,
+# two stages where the stage above inverts, as long as the net it joins keeps eight loads at most and the lead stays
+# under 0.47 ns. That moves those pins alone. The lead is predicted from the extraction, moved by the change in the
+# placement estimate.
+set sram_lead_floor   0.33
+set sram_lead_ceiling 0.47
+set sram_lead_start [sram_leads]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc predicted_leads {pins} {
+    set now [sram_leads]
+    set values {}
+    foreach pin $pins {
+        lappend values [expr {[dict get $::sram_lead_extracted $pin] + [dict get $now $pin] - [dict get $::sram_lead_start $pin]}]
+    }
+    return $values
+}
+
+foreach {driver pins} [sram_drivers] {
+    set inst [[ord::get_db_block] findInst $driver]
+    while {[tcl::mathfunc::min {*}[predicted_leads $pins]] < $sram_lead_floor} {
+        set input_iterm ""
+        foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set input_iterm $iterm } }
+        set here [$input_iterm getNet]
+        set above [driver_of $here]
+        if {$above eq "" || [tree_kind [[$above getMaster] getName]] ne "buffer"} break
+        set target_net [input_net [$above getName]]
+        if {[string match sg13g2_inv_* [[$above getMaster] getName]]} {
+            set second [driver_of $target_net]
+            if {$second eq "" || ![string match sg13g2_inv_* [[$second getMaster] getName]]} break
+            set target_net [input_net [$second getName]]
+        }
+        if {[load_count $target_net] >= 8} break
+        $input_iterm disconnect
+        $input_iterm connect $target_net
+        estimate_parasitics -placement
+        if {[tcl::mathfunc::max {*}[predicted_leads $pins]] > $sram_lead_ceiling} {
+            $input_iterm disconnect
+            $input_iterm connect $here
+            estimate_parasitics -placement
+            break
+        }
+        lappend changes [list clk $driver [$here getName] [$target_net getName]]
+    }
+}
+puts $record [format "sram_lead_floor_ns   %.3f" $sram_lead_floor]
 puts $record ""
 foreach change $changes { puts $record [format "%-6s %-40s %-22s %s" {*}$change] }
 close $record

@@ -195,56 +195,38 @@ foreach first $macros {
 # Pins
 # ==============================================================================
 
-# Ports in bus order, bits rising.
-proc ports_in_order {args} {
-    set names {}
-    foreach pattern $args {
-        set bits {}
-        foreach port [get_ports $pattern] {
-            set name [get_full_name $port]
-            regexp {\[(\d+)\]$} $name -> index
-            lappend bits [list [expr {[info exists index] ? $index : 0}] $name]
-            unset -nocomplain index
-        }
-        foreach bit [lsort -integer -index 0 $bits] { lappend names [lindex $bit 1] }
+# ---- Pins of release 1.4 ------------------------------------------------------
+# The chip takes release 2.0 in place of release 1.4, so every signal pin keeps the layer and shape that release
+# 1.4's abstract gives it. Those pins were placed in the edge groups below: the motion-estimator streams and the
+# core clock at mid-height of the west edge, the output stream level with the WB3 channel on the east edge, and
+# APB, TAP and scan above the north strip.
+set pin_reference views/release_1.4/myrtle_vfi.lef
+set reference [open $pin_reference]
+set pin_shapes {}
+set pin ""
+while {[gets $reference line] >= 0} {
+    if {[regexp {^  PIN (\S+)} $line -> name]} {
+        set pin $name
+    } elseif {[regexp {USE (POWER|GROUND) ;} $line]} {
+        set pin ""
+    } elseif {[regexp {^  END (\S+)} $line]} {
+        set pin ""
+    } elseif {$pin ne "" && [regexp {LAYER (\S+) ;} $line -> layer]} {
+        set pin_layer $layer
+    } elseif {$pin ne "" && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        if {[dict exists $pin_shapes $pin]} { error "$pin_reference: signal pin $pin has more than one shape" }
+        dict set pin_shapes $pin [list $pin_layer $x0 $y0 $x1 $y1]
     }
-    return $names
 }
+close $reference
 
-set pin_pitch 2.52
-
-# ---- West edge ----------------------------------------------------------------
-# Motion-estimator streams and the core clock at mid-height of the central band.
-set band_low   [expr {$pf_y(2) + $pf_height}]
-set band_high  $pf_y(4)
-set band_mid   [expr {($band_low + $band_high) / 2}]
-set west_pins  [ports_in_order clk rst_n me_prev_valid me_prev_ready me_prev_data* me_next_valid me_next_ready me_next_data*]
-set west_span  [expr {[llength $west_pins] * $pin_pitch / 2}]
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_mid - $west_span}]-[expr {$band_mid + $west_span}]
-set_io_pin_constraint -group -order -pin_names $west_pins
-
-# ---- East edge ----------------------------------------------------------------
-# Output stream level with the WB3 channel, where the output stage reads.
-set east_pins  [ports_in_order out_valid out_ready out_data*]
-set east_span  [expr {[llength $east_pins] * $pin_pitch / 2}]
-set_io_pin_constraint -pin_names $east_pins -region right:[expr {$wb_channel_y(3) - $east_span}]-[expr {$wb_channel_y(3) + $east_span}]
-set_io_pin_constraint -group -order -pin_names $east_pins
-
-# ---- North edge ---------------------------------------------------------------
-# APB, TAP and scan ports above the north strip, which ends at the WB column.
-set north_pins [ports_in_order pclk presetn apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_rdata* apb_ready apb_slverr \
-                    tck jtag_trst_n jtag_tms jtag_tdi jtag_tdo test_mode scan_en scan_in* scan_out*]
-set north_pitch [expr {2 * $pin_pitch}]
-set north_mid  [expr {($core_x0 + $wb_x) / 2}]
-set north_span [expr {[llength $north_pins] * $north_pitch / 2}]
-set_io_pin_constraint -pin_names $north_pins -region top:[expr {$north_mid - $north_span}]-[expr {$north_mid + $north_span}]
-set_io_pin_constraint -group -order -pin_names $north_pins
-
-set placed_pins [concat $west_pins $east_pins $north_pins]
 foreach port [get_ports *] {
-    if {[get_full_name $port] ni $placed_pins} { error "port [get_full_name $port] has no edge" }
+    set name [get_full_name $port]
+    if {![dict exists $pin_shapes $name]} { error "port $name has no pin in $pin_reference" }
+    lassign [dict get $pin_shapes $name] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -placed_status
 }
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance $pin_pitch
 
 # ==============================================================================
 # Record
@@ -264,7 +246,7 @@ puts $record [format "core_origin_um       %.2f %.2f" $core_x0 $core_y0]
 puts $record [format "utilisation_pct      %.2f" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $record [format "pf_gap_um            %.2f" $pf_gap]
 puts $record [format "wb_gap_um            %.2f" $wb_gap]
-puts $record [format "central_band_um      %.2f" [expr {$band_high - $band_low}]]
+puts $record [format "central_band_um      %.2f" [expr {$pf_y(4) - $pf_y(2) - $pf_height}]]
 close $record
 
 write_stage $::env(FLOW_DEF)

@@ -659,8 +659,8 @@ class Solver:
         self.threads = threads
         self.problems = []
 
-    def add(self, name, settings, proofs=None, port=None):
-        self.problems.append((name, settings, proofs or [], port))
+    def add(self, name, settings, proofs=None, port=None, model=True):
+        self.problems.append((name, settings, proofs or [], port, model))
 
     def script(self, label, chunk, indices):
         lines = ["read_liberty -ignore_miss_func %s" % self.liberty,
@@ -669,12 +669,12 @@ class Solver:
         base = self.cone.base_constraints()
         shown = ",".join(["flops"] + ["t%d" % port.index for port in self.cone.ports])
         for index in indices:
-            name, settings, proofs, port = self.problems[index]
+            name, settings, proofs, port, model = self.problems[index]
             lines.append("log MACRO_SAT %d" % index)
             command = ["sat"] + base + settings
             for signal, value in proofs:
                 command += ["-prove", signal, value]
-            if not proofs:
+            if model and not proofs:
                 command += ["-show", shown, "-dump_json", os.path.join(self.work, "%s_%d.json" % (label, index))]
             if port is not None:
                 command += ["w:t%d" % port.index, "%ci*"]
@@ -721,10 +721,10 @@ class Solver:
                     outcome = "unknown"
                 outcomes[int(sections[position])] = outcome
         results = []
-        for index, (name, _, _, _) in enumerate(self.problems):
+        for index, (name, _, _, _, keep_model) in enumerate(self.problems):
             outcome = outcomes.get(index, "missing")
             model = None
-            if outcome == "sat":
+            if outcome == "sat" and keep_model:
                 model = self.read_model(os.path.join(self.work, "%s_%d.json" % (label, index)))
             results.append((name, outcome, model))
         self.problems = []
@@ -787,12 +787,19 @@ def address_pairs(highest):
 class Words:
     """Data words from a 64-bit xorshift, checkerboards first."""
 
-    def __init__(self, seed, mask):
+    def __init__(self, seed, mask, rejected=()):
         self.state = (seed * 0x9E3779B97F4A7C15 + 0x2545F4914F6CDD1D) & (2 ** 64 - 1)
         self.mask = mask
+        self.rejected = rejected
         self.count = 0
 
     def next(self):
+        value = self.draw()
+        while value in self.rejected:
+            value = self.draw()
+        return value
+
+    def draw(self):
         self.count += 1
         if self.count == 1:
             value = int("01" * 32, 2)
@@ -808,10 +815,17 @@ class Words:
         return value & self.mask
 
 
+def word_stream(port):
+    """Key of the data words a port writes: its own for PF, one a side for WB."""
+    if port.macro < PF_BANKS:
+        return port.index
+    return "WB side %d" % ((port.macro - PF_BANKS) % 2)
+
+
 class Program:
     """Operations of every port in every pattern."""
 
-    def __init__(self, ports, masks):
+    def __init__(self, ports, masks, rejected):
         self.operations = {port.index: [] for port in ports}
         pf_addresses = address_pairs(2 ** ADDRESS_BITS - 1)
         wb_addresses = address_pairs(240 + 255)
@@ -821,7 +835,7 @@ class Program:
         for port in ports:
             if port.macro >= PF_BANKS:
                 continue
-            words = Words(port.macro + 1, masks[port.index])
+            words = Words(port.macro + 1, masks[port.index], rejected[word_stream(port)])
             stored = {}
             sequence = self.operations[port.index]
             for address in pf_addresses:
@@ -833,6 +847,9 @@ class Program:
             alternate = ~stored[first] & masks[port.index]
             if alternate == stored[pf_addresses[-1]]:
                 raise GenerationError("alternate word equals the last word read")
+            if alternate in rejected[word_stream(port)]:
+                raise GenerationError("%s cannot write the complement %x of its first word"
+                                      % (port.label, alternate))
             sequence.append(Operation("W", first, alternate))
             sequence.append(Operation("R", first))
             sequence.append(Operation("I"))
@@ -848,12 +865,14 @@ class Program:
         mask_a = masks_a[0]
         if any(mask != mask_a for mask in masks_a):
             raise GenerationError("winner banks differ in their tied data bits")
-        words = {side: Words(100 + side, mask_a) for side in (0, 1)}
+        words = {side: Words(100 + side, mask_a, rejected["WB side %d" % side]) for side in (0, 1)}
         contents = {side: {address: words[side].next() for address in wb_addresses} for side in (0, 1)}
         first, second = wb_addresses[0], wb_addresses[1]
         late = {1: (first, ~contents[1][first] & mask_a), 0: (second, ~contents[0][second] & mask_a)}
         if late[1][1] == contents[0][first] or late[0][1] == contents[1][second]:
             raise GenerationError("late words equal the other side's words")
+        if any(late[side][1] in rejected["WB side %d" % side] for side in (0, 1)):
+            raise GenerationError("a WB side cannot write the complement of its late word")
 
         steps = []
         for side in (1, 0):
@@ -995,7 +1014,7 @@ def port_ties(design, cone, port):
     return ties
 
 
-def pin_settings(cone, port, ties, operation, stored, mask):
+def pin_settings(cone, port, ties, operation, stored, mask, with_data=True):
     """SAT settings that give one operation on one port."""
     wanted = []
     if port.macro < PF_BANKS or port.letter == "B":
@@ -1008,7 +1027,9 @@ def pin_settings(cone, port, ties, operation, stored, mask):
         write = operation.kind == "W"
         wanted += [("MEN", 0, 1), ("WEN", 0, int(write)), ("REN", 0, int(not write))]
         wanted += [("ADDR", bit, value) for bit, value in enumerate(bits_of(operation.address, ADDRESS_BITS))]
-        if write:
+        if not with_data:
+            data = None
+        elif write:
             data = operation.data
         elif port.letter == "A" and port.macro < PF_BANKS:
             # A read drives the complement of the stored word on DIN, so that
@@ -1088,34 +1109,79 @@ def pin_name(name, bit):
 # Main
 # ==============================================================================
 
-def solve_patterns(cone, solver, program, ports, ties, masks):
-    """One SAT problem a pattern, every port's operation at once."""
-    stored = {port.macro: {} for port in ports}
-    wanted_all = []
-    by_port = []
-    for k in range(program.length):
-        settings = []
-        wanted_k = {}
-        by_port.append({})
-        for port in ports:
-            operation = program.operations[port.index][k]
-            previous = stored[port.macro].get(operation.address) if operation.kind == "R" else None
-            if operation.kind == "R" and previous is None:
-                raise GenerationError("%s reads %03x before writing it" % (port.label, operation.address))
-            port_settings, wanted = pin_settings(cone, port, ties[port.index], operation, previous,
-                                                 masks[port.index])
-            settings += port_settings
-            by_port[k][port.index] = port_settings
-            wanted_k[port.index] = wanted
-        for port in ports:
-            operation = program.operations[port.index][k]
-            if operation.kind == "W":
-                stored[port.macro][operation.address] = operation.data
-        solver.add("pattern %d" % k, settings)
-        wanted_all.append(wanted_k)
-    results, seconds = solver.run("patterns")
-    failed = [(name, outcome) for name, outcome, _ in results if outcome != "sat"]
-    if failed:
+def solve_patterns(cone, solver, ports, ties, masks):
+    """One SAT problem a pattern, every port's operation at once.
+
+    A PF write is made only by an update that changes the word, so some words
+    cannot be written at all (most with slot 0 empty and slot 1 in use). The
+    writes of a pattern without a model are tried alone on their own port's
+    cone. A word that has no model there, with every register free, while the
+    same write of any word has one, is replaced by the next word of its stream.
+    """
+    rejected = collections.defaultdict(set)
+    seconds = 0.0
+    latest = []
+    for _ in range(10):
+        program = Program(ports, masks, rejected)
+        stored = {port.macro: {} for port in ports}
+        wanted_all = []
+        by_port = []
+        for k in range(program.length):
+            settings = []
+            wanted_k = {}
+            by_port.append({})
+            for port in ports:
+                operation = program.operations[port.index][k]
+                previous = stored[port.macro].get(operation.address) if operation.kind == "R" else None
+                if operation.kind == "R" and previous is None:
+                    raise GenerationError("%s reads %03x before writing it" % (port.label, operation.address))
+                port_settings, wanted = pin_settings(cone, port, ties[port.index], operation, previous,
+                                                     masks[port.index])
+                settings += port_settings
+                by_port[k][port.index] = port_settings
+                wanted_k[port.index] = wanted
+            for port in ports:
+                operation = program.operations[port.index][k]
+                if operation.kind == "W":
+                    stored[port.macro][operation.address] = operation.data
+            solver.add("pattern %d" % k, settings)
+            wanted_all.append(wanted_k)
+        results, run_seconds = solver.run("patterns")
+        seconds += run_seconds
+        failed = [(name, outcome) for name, outcome, _ in results if outcome != "sat"]
+        if not failed:
+            return program, [model for _, _, model in results], wanted_all, rejected, seconds
+
+        # Writes of the failing patterns alone, with their word and with any word
+        writes = []
+        for name, _ in failed:
+            k = int(name.split()[1])
+            for port in ports:
+                operation = program.operations[port.index][k]
+                if operation.kind != "W":
+                    continue
+                label = "%s %s" % (port.label, operation.text())
+                solver.add(label, by_port[k][port.index], port=port, model=False)
+                free, _ = pin_settings(cone, port, ties[port.index], operation, None, masks[port.index],
+                                       with_data=False)
+                solver.add(label + " with any word", free, port=port, model=False)
+                writes.append((port, operation))
+        single, run_seconds = solver.run("writes")
+        seconds += run_seconds
+        latest = []
+        for position, (port, operation) in enumerate(writes):
+            (name, outcome, _), (_, free_outcome, _) = single[2 * position:2 * position + 2]
+            if "unknown" in (outcome, free_outcome) or "missing" in (outcome, free_outcome):
+                raise GenerationError("SAT on %s alone ended without a result" % name)
+            if outcome == "unsat" and free_outcome == "unsat":
+                raise GenerationError("%s has no model alone, whatever its word" % name)
+            if outcome == "unsat":
+                rejected[word_stream(port)].add(operation.data)
+                latest.append(name)
+                print("macro_test_gen: %s has no model alone, word rejected" % name)
+        if latest:
+            continue
+
         # The ports of the first failing pattern alone, to name the one that cannot be set
         k = int(failed[0][0].split()[1])
         for port in ports:
@@ -1125,7 +1191,7 @@ def solve_patterns(cone, solver, program, ports, ties, masks):
                  for (name, outcome, _), port in zip(single, ports) if outcome != "sat"]
         raise GenerationError("SAT gave %s; pattern %d alone: %s"
                               % (", ".join("%s %s" % item for item in failed), k, "; ".join(alone) or "every port sat"))
-    return [model for _, _, model in results], wanted_all, seconds
+    raise GenerationError("writes still without a model after 10 rounds of new words: %s" % "; ".join(latest))
 
 
 def main():
@@ -1159,16 +1225,16 @@ def main():
         if element is None or element.half:
             raise GenerationError("register %s in front of the macro pins is not a full scan stage" % name)
 
-    # ---- Program ------------------------------------------------------------------
+    # ---- Tied pins ----------------------------------------------------------------
     ties = {port.index: port_ties(design, cone, port) for port in ports}
     masks = {port.index: sum(1 << bit for bit in range(port.width) if ("DIN", bit) not in ties[port.index])
              for port in ports}
-    program = Program(ports, masks)
 
     # ---- Justification ------------------------------------------------------------
     solver = Solver(cone, args.out, args.liberty, args.threads)
-    models, wanted_all, sat_seconds = solve_patterns(cone, solver, program, ports, ties, masks)
-    print("macro_test_gen: %d patterns justified by SAT in %.0f s" % (program.length, sat_seconds))
+    program, models, wanted_all, rejected, sat_seconds = solve_patterns(cone, solver, ports, ties, masks)
+    print("macro_test_gen: %d patterns justified by SAT in %.0f s, %d words rejected"
+          % (program.length, sat_seconds, sum(len(words) for words in rejected.values())))
 
     # Every model again through the Liberty functions, as a check on the solver
     pins = []
@@ -1470,6 +1536,7 @@ def main():
              "cone            %d cells, %d registers" % (len(cone.cells), len(cone.flops)),
              "PF addresses    %s" % " ".join("%03x" % address for address in program.address_sets["PF"]),
              "WB addresses    %s" % " ".join("%03x" % address for address in program.address_sets["WB"]),
+             "rejected words  %d" % sum(len(words) for words in rejected.values()),
              "", "port\tchecked\tdetected\tuntestable\tuncovered"]
     for port in ports:
         tally = summary[port.index]
@@ -1480,6 +1547,11 @@ def main():
         port = ports[fault[0]]
         kind = "PF" if port.macro < PF_BANKS else "WB"
         grouped[(kind, port.letter, fault[1], fault[3], text)] += 1
+    if rejected:
+        lines += ["", "words without a model, replaced"]
+        for stream in sorted(rejected, key=str):
+            label = ports[stream].label if isinstance(stream, int) else stream
+            lines += ["%s\t%x" % (label, word) for word in sorted(rejected[stream])]
     lines += ["", "untestable faults by kind"]
     for (kind, letter, name, value, text), count in sorted(grouped.items()):
         lines.append("%s %s %s stuck-at-%d\t%d\t%s" % (kind, letter, name, value, count, text))
