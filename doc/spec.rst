@@ -847,13 +847,16 @@ at the slow corner, because the chip balances its own tree against them.
 
 The tree builder aims at no mean of its own, and the clock gates of release
 2.0 made its tree deeper and later. The tree is therefore built with a
-relaxed leaf slew aim (load ratio 0.75) and sink clusters of at most 150 um,
+relaxed leaf slew aim (load ratio 0.75) and sink clusters of at most 175 um,
 which puts the clk mean close to the figure above, and the ECO setup stage
 trims each clock on the routed layout's extraction: an early tree gets a
 delay chain behind its clock mux or at the root of its own branch, and a late
 tck or pclk tree is sized up or, for pclk, loses buffers whose driver can
-take their loads within the fanout limit of 8. Leaves keep at most eight
-sinks, the Liberty fanout limit that sign-off applies to clock nets.
+take their loads within the fanout limit of 8. A late clk tree is not
+trimmed, so the clustering must be checked whenever the netlist changes. An
+SRAM clock pin left less than 0.33 ns ahead of the core mean has its own leaf
+buffer moved one stage up the tree. Leaves keep at most eight sinks, the
+Liberty fanout limit that sign-off applies to clock nets.
 
 15.1 Clock gating of the vote array
 -----------------------------------

@@ -398,7 +398,10 @@ bit 4, whose partner 511 cannot be reached, takes the pair (463, 479). Each
 program writes two checkerboard words and then words from a 64-bit
 xorshift, seeded differently for each PF bank and for each WB side. PF
 words have bits 63 and 62 at 0 and WB words have bit 0 at 0, because the
-function ties those DIN bits.
+function ties those DIN bits. From release 2.0 a PF bank writes a word only
+when its update changes it, so some words cannot be written at all. A word
+that the logic in front of its port cannot give is replaced by the next word
+of the same stream (section 9.2).
 
 The PF program is given below. PF banks are idle from pattern 43 on, with
 their capture registers still enabled.
@@ -437,11 +440,11 @@ stage reads one side at a time, and every pass follows it.
    86        idle                                            idle
    ========  ==============================================  =========================================
 
-The order serves the enables. Side 1 is written before side 0, so a port A
-MEN stuck at 1 on side 1 takes side 0's words, and pattern 80 does the same
-for side 0. The idle read ports of patterns 80 and 81 address a word other
-than the one on DOUT, so a port B MEN stuck at 1 changes the captured DOUT.
-A PF read drives the complement of the stored word on DIN, so a WEN stuck at
+Side 1 is written before side 0, and the idle read ports of patterns 80 and
+81 address a word other than the one on DOUT. Both orders aimed at a MEN
+stuck at 1 in release 1.4. From release 2.0 every port holds WEN and REN low
+while MEN is low, so that fault is untestable (section 9.4), and the orders
+are kept so that the program does not depend on that rule. A PF read drives the complement of the stored word on DIN, so a WEN stuck at
 1 turns the read into a write-through. The capture after the PF write of
 pattern 40 expects DOUT unchanged, which a REN stuck at 1 breaks. Patterns
 40, 80 and 81 also write a second word to an address already read, so a
@@ -464,8 +467,14 @@ BIST_EN to 0 on all 20 ports, the capture clock gate enable to 1 on every
 port that has a functional capture, and MEN, WEN, REN, ADDR and DIN to the
 operation. One problem covers all 20 ports of a pattern. Each model is then
 evaluated again through the Liberty functions and must give the same pin
-values. A pattern without a model, or a problem that runs past 60 s, stops
-the generator and names the port that cannot be set alone.
+values. When a pattern has no model, each of its writes is solved alone on
+its own port's cone, once with its word and once with DIN free. A word
+without a model, while the same write of any word has one, cannot be written
+by any load, because every register is free. It is replaced by the next word
+of its stream, and the patterns are solved again, for at most 10 rounds. A
+write without a model for any word, or a problem that runs past 60 s, stops
+the generator and names the port that cannot be set alone. The replaced
+words are listed in the summary.
 
 The load bits follow from the chain file. The stage of each register is
 counted from scan_in as in section 3, and the inversion on every hop is
@@ -494,9 +503,9 @@ The coverage by port type is given below.
    Ports              Faults  Detected  Untestable  Checked bits
    =================  ======  ========  ==========  ==============
    PF port A (8)      280     275       5           4,224
-   WB port A (6)      152     84        68          832 or 1,472
-   WB port B (6)      152     85        67          832 or 1,472
-   all 20 ports       4,064   3,214     850         40,704
+   WB port A (6)      152     83        69          832 or 1,472
+   WB port B (6)      152     84        68          832 or 1,472
+   all 20 ports       4,064   3,202     862         40,704
    =================  ======  ========  ==========  ==============
 
 Every word written through a WB port A is read through port B of the same
@@ -521,14 +530,16 @@ MBIST tests.
    PF DOUT[63:62]         0          the function never stores a 1 in these bits
    PF MEN                 1          WEN and REN are 0 whenever MEN is 0
    WB A DIN[0]            0          tied to 0 (bit 0 of the winner word)
-   WB A WEN               1          tied to 1
+   WB A MEN               1          WEN and REN are 0 whenever MEN is 0
+   WB A WEN               1          WEN is 1 whenever MEN is 1, and MEN low masks it
    WB A REN               0          tied to 0
    WB A REN               1          a write-through only changes DOUT, which is not captured
    WB A DOUT[31:0]        0 and 1    captured only with BIST_EN high
    WB B DIN[31:0]         0          tied to 0
    WB B DIN[31:0]         1          port B never writes (WEN tied to 0)
+   WB B MEN               1          WEN and REN are 0 whenever MEN is 0
    WB B WEN               0          tied to 0
-   WB B REN               1          tied to 1
+   WB B REN               1          REN is 1 whenever MEN is 1, and MEN low masks it
    WB B DOUT[0]           0          the function never stores a 1 in bit 0
    =====================  =========  ==========================================================
 
@@ -537,8 +548,9 @@ MBIST tests.
 
 The fault model acts at the capture pulses only. A MEN stuck at 1 also acts
 while the chains shift, when the macro sees the shifting registers on its
-pins. That is not modelled, so the detection of a WB port A MEN stuck at 1
-rests on the capture pulses alone. The simulation has zero delay, and the
+pins. Every port holds WEN and REN low at the macro while MEN is low, so such
+a fault makes no access in shift or in capture, and it is counted as
+untestable. The simulation has zero delay, and the
 capture pulse is timed by sign-off in the scan_capture mode and by the timed
 runs of the macro test file (section 14). The address
 sets catch a short between two address bits as well as a stuck bit, but no
