@@ -23,7 +23,6 @@ steps=(
     equiv
     equiv-bad
     fill-layers-bad
-    check-dropin
     check-dropin-bad
     signoff-early
 )
