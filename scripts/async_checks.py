@@ -49,6 +49,21 @@ def read_netlist(path):
     return cells, drivers, ports
 
 
+def clock_root(net, cells, drivers):
+    """First net behind a clock net that no buffer or inverter drives, with the number of inversions on the way."""
+    inversions = 0
+    for _ in range(64):
+        name = drivers.get(net)
+        if name is None:
+            return net, inversions % 2
+        cell, pins = cells[name]
+        if not cell.startswith(("sg13g2_buf_", "sg13g2_inv_")) or "A" not in pins:
+            return net, inversions % 2
+        inversions += cell.startswith("sg13g2_inv_")
+        net = pins["A"]
+    sys.exit(f"async_checks: no root found behind clock net {net}")
+
+
 def source(net, cells, drivers, ports, functional=True):
     """Port or register behind a net, through buffers, inverters and the clock muxes' functional input."""
     for _ in range(64):
@@ -136,7 +151,9 @@ def main():
             continue
         first, second = pair["1"], pair["2"]
         first_pins, second_pins = cells[first][1], cells[second][1]
-        if second_pins["D"] != first_pins["Q"] or second_pins["CLK"] != first_pins["CLK"]:
+        # The tree may clock the two stages from different leaves of one branch.
+        same_clock = clock_root(second_pins["CLK"], cells, drivers) == clock_root(first_pins["CLK"], cells, drivers)
+        if second_pins["D"] != first_pins["Q"] or not same_clock:
             errors.append(f"{scope}: second stage does not take the first stage on its clock")
             continue
         capture = source(first_pins["CLK"], cells, drivers, ports)
