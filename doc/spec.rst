@@ -919,8 +919,8 @@ with each SRAM's access energy counted from its enable states, given to the
 sign-off analysis through its per-macro power input, because the analysis
 alone weights each SRAM state by the product of the enable duties and books
 the PF banks at a fraction of their energy (design review W1). Release 1.4
-drew 38.17 mW counted (27.98 mW as booked) and release 2.0 draws 32.70 mW
-(run power-2), at most 34.4 mW by the goal of release 2.0.
+drew 38.17 mW counted (27.98 mW as booked) and release 2.0 draws 34.65 mW
+(run signoff-4), against the goal of at most 34.4 mW.
 
 17. Timing budgets
 ==================
@@ -1060,7 +1060,7 @@ notes, section 8.
 
 The charge drawn from the supply in one cycle is Q = P / (V f), at 1.2 V and
 118.8 MHz. The powers below are those of the workload in the sign-off power
-analysis, of run release-1 for the decap sizing and of run power-2 for
+analysis, of run release-1 for the decap sizing and of run signoff-4 for
 release 2.0, whose SRAM power is counted from the enable states (section
 16). The SRAM macros carry the capacitance of their own arrays and are not
 counted.
@@ -1068,17 +1068,18 @@ counted.
 .. table:: Charge per cycle
 
    =======================  ==================  ==================
-   Group                    Run release-1       Run power-2
+   Group                    Run release-1       Run signoff-4
    =======================  ==================  ==================
-   block                    28.55 mW, 200.3 pC  32.70 mW, 229.4 pC
+   block                    28.55 mW, 200.3 pC  34.65 mW, 243.1 pC
    SRAM macros              6.49 mW, 45.6 pC    13.85 mW, 97.1 pC
-   logic without the SRAMs  22.06 mW, 154.7 pC  18.85 mW, 132.2 pC
-   clock tree               6.93 mW, 48.6 pC    5.58 mW, 39.1 pC
-   vote array               4.55 mW, 31.9 pC    3.87 mW, 27.1 pC
+   logic without the SRAMs  22.06 mW, 154.7 pC  20.80 mW, 145.9 pC
+   clock network            6.93 mW, 48.6 pC    7.48 mW, 52.5 pC
+   vote array flip-flops    4.55 mW, 31.9 pC    3.87 mW, 27.2 pC
    =======================  ==================  ==================
 
-The logic of release 2.0 draws less charge than the sizing below assumes, so
-the decap requirement of section 19.3 is kept as derived from run release-1.
+The decap requirement of section 19.3 is kept as derived from run
+release-1. The clock network of release 2.0 draws 8% more charge than that
+derivation assumes, and the placed decap was not sized again for it.
 
 19.2 Droop allowance
 --------------------

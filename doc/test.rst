@@ -200,18 +200,14 @@ outside every chain, and the ATPG model must either leave them out or keep
 them with their inputs tied, never as scan cells. Faults on the spares are
 untestable and are best left out of the fault list.
 
-Release 1.4 takes 24 spare gates of four groups into the counters' next-state
-logic (the metal fix eco1, integration notes section 8). ATPG for release 1.4
-must read the routed netlist of release 1.4. Its chains, chain order and test
-setup are those of release 1.3, since the fix uses no spare flip-flop and
-changes no scan connection. The 24 spares in use become ordinary logic between
-the counter registers and their D pins, whose faults ATPG should target like
-any other. Their unused inputs stay on the group ties, so the stuck-at faults
-on those pins and on the inputs that the aoi21 and oai21 gates leave tied
-remain untestable. The fault list of release 1.3 therefore gains the faults
-of the 24 gates and of their new nets, and loses none. Patterns generated on
-the release 1.3 netlist must not be reused, since the counters capture
-different values once a counter is full.
+Release 1.4 took 24 spare gates of four groups into the counters'
+next-state logic (the metal fix eco1). Release 2.0 is a new layout with the
+saturating counters in its RTL and every spare free again, so ATPG must read
+the routed netlist of release 2.0 with its own chain file
+(patterns/scan_chains.tsv). Patterns of earlier releases must not be reused:
+the chains, their order and the logic differ, and the clock gates of release
+2.0 open under scan_en in shift, so the gated registers shift like the
+others.
 
 6. Synchronisers
 ================

@@ -29,3 +29,4 @@ density-2,05e71c2,sign-off DRC (density configuration),,,,,0,,,signoff --only dr
 power-1,05e71c2,sign-off power and IR (release 1.4 counted),,,,,,,,release 1.4 layout under its own configuration plus the counted SRAM power input (PF 1.2734 mW a bank): power_mw 38.166 (27.979 as reported); IR drop 0.378% (4.539 mV); macro-power-check PASS; 1067 s
 power-2,3c1332e,sign-off power (release 2.0 layout),,,,,,,,signoff --only power on the routed layout with every change of the revision; counted 32.702 mW (release 1.4: 38.166); trials 35.084 and 34.912 on partial changes; macro-power-check PASS (PF 10.8195/10.8197 mW WB 3.0216/3.0215 mW); macro_mw regenerated (PF 1.0770 WB 0.4467)
 signoff-4,4108d3e,sign-off (record),+0.255,0.000,+0.028,0,0,725080,,make signoff SIGNOFF_FLAGS=--record on the main build: 30 checks pass; goals fail on power_mw 34.65 (goal 34.4; clk tree 7.10 mW with the 175 um clustering and release 1.4's pins); 14 figures recorded; own checks: timed runs stopped by the synchroniser check (fixed in 4108d3e), drop-in timing-model comparison fails (26 arcs)
+density-3,4108d3e,sign-off DRC (density configuration),,,,,0,,,signoff --only drc under signoff/myrtle_vfi_density.toml on the release 2.0 GDS (8c8277fe): main and extra rules clean; density: TM2.c only (open by its pending row); 4251 s
