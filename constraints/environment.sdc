@@ -13,8 +13,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ---- Macro read data ----------------------------------------------------------
-# The single-port SRAM's slow and fast Liberty give A_DOUT a capacitance limit of "6.4e-14" pF, the 64 fF of the
-# typical view written in farads. No load meets that, so the pins are held to 64 fF. Synthesis can't read a limit on
+# The platform's Liberty of the single-port SRAM gives A_DOUT a capacitance limit of "6.4e-14" pF at every corner,
+# where the kit's own gives 0.064 pF. No load meets the first, so the pins are held to 64 fF. Synthesis can't read a limit on
 # a macro pin, so it is set once the clock tree is built, as in sign-off.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_max_capacitance 0.064 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] -filter "name =~ A_DOUT*"]

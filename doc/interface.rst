@@ -68,9 +68,11 @@ MBIST, and while an MBIST test holds the core.
 2.2 Output stream
 -----------------
 
-out_valid and out_data change only after a word is taken or while out_valid
-is low. A field's words are sent in raster order, W x H words, with sof on
-the first. out_valid is low while rst_n is low.
+A field's words are sent in raster order, W x H words, with sof on the
+first. out_valid and out_data change only after a word is taken or while
+out_valid is low, except when the core is reset. out_valid is low while
+rst_n is low and while an MBIST test holds the core in reset (specification,
+section 12.3). A word not taken by then is lost with its field.
 
 3. APB registers
 ================
@@ -91,9 +93,10 @@ up to two wait states.
    0x000    ID               RO      0x4D564649  block identifier
    0x004    FIELD_SIZE       RW      0x000087F0  [7:0] W, [15:8] H
    0x008    VOTE_THRESHOLD   RW      0x00000010  [5:0] T
-   0x00C    STATUS           RO      0           [0] settings transfer pending (live),
+   0x00C    STATUS           RO      0x00000001  [0] settings transfer pending (live),
                                                  [1] core running, [2] MBIST holding the core
-   0x010    FIELD_COUNT      RO      0           [15:0] fields sent, wraps
+   0x010    FIELD_COUNT      RO      0           [15:0] fields whose last word has been
+                                                 taken, wraps
    0x014    ERROR_COUNT      RO      0           [7:0] count errors, [15:8] phase errors,
                                                  [23:16] flag errors, each saturates at 255
    =======  ===============  ======  ==========  ============================================
@@ -104,12 +107,18 @@ back the stored values. Unused bits read 0.
 STATUS[2:1], FIELD_COUNT and ERROR_COUNT are one snapshot of the core's state,
 refreshed continuously through the clk-to-pclk handshake, so they are at most
 a few cycles of each clock old and always consistent with each other. The
-core's counters are reset by rst_n only. STATUS[0] is the APB side's own state: it is set from a write of FIELD_SIZE or
-VOTE_THRESHOLD until the core holds the new values. After presetn alone the
-snapshot registers read 0 until the first snapshot arrives. After rst_n alone
-they keep the last snapshot taken before the reset until the first one after
-it, so a read in the first pclk cycle after rst_n returns the counts from
-before the reset (specification, section 11.2).
+core's counters are reset by rst_n only. After presetn alone the snapshot
+registers read 0 until the first snapshot arrives. After rst_n alone they keep
+the last snapshot taken before the reset until the first one after it, so a
+read in the first pclk cycle after rst_n returns the counts from before the
+reset (specification, section 11.2).
+
+STATUS[1] is set while the core is out of reset with the window cleared. It is
+0 while rst_n is asserted, during the window clear and while an MBIST test
+holds the core in reset.
+
+STATUS[0] is the APB side's own state. It is set by presetn and by a write of
+FIELD_SIZE or VOTE_THRESHOLD, until the core holds the values.
 
 From release 1.4 each error count of ERROR_COUNT stops at 255 and holds that
 value until rst_n, while FIELD_COUNT wraps. In release 1.3 the error counts
@@ -156,7 +165,8 @@ MBIST_CTRL is written on Update-DR and captures its own value on Capture-DR.
 The macro and port are taken when run rises and ignored until run falls. A
 selection with no such port (macro 14 or 15, or port B of a PF bank) runs
 through the hold and restart of the core, tests nothing and ends with done
-and fail set.
+and fail set and the address field 0. Test-Logic-Reset reached through TMS
+leaves MBIST_CTRL unchanged, so a running test runs on to its end.
 
 .. table:: Macro numbers
 
@@ -185,7 +195,9 @@ MBIST_STATUS is captured on Capture-DR.
 
 done and fail are cleared when run rises. A test takes about 5,200 core
 cycles (10 operations on each of 512 words, plus hold and restart), so a
-reader polls MBIST_STATUS until done is set, and then clears run.
+reader polls MBIST_STATUS until done is set, and then clears run. A run bit
+cleared within two clk cycles of its rise may start no test. MBIST_STATUS
+then keeps its last result.
 
 5. Ordering and contention
 ==========================

@@ -286,11 +286,10 @@ Sizing recovery
    is 0.03 ns, and the step resized no cell.
 
 Clock gates in two-state simulation
-   Gates in front of registers with an asynchronous reset in pf_window and
-   apb_regs also open while their reset is asserted, so that a simulation
-   that starts with the reset already low loads the reset values. The gated
-   registers of the MBIST engine and me_input rely on their reset values
-   being zero in such a simulation.
+   Most gated registers with an asynchronous reset take their reset value
+   only on a falling edge of the reset net, so a two-state simulation must
+   take the resets through the sequence that the specification, section
+   11.2, gives with the list of those registers. Silicon is not affected.
 
 Vote array invariant
    The vote array's block-pass gates rely on the window's voters staying

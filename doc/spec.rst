@@ -129,8 +129,8 @@ block (x, y) = (k mod W, k div W).
   to its next first word. When the next stream ends the field at word k,
   previous word k has already been consumed and projected.
 * After a field completes, each stream waits for a first word. Any other word
-  is dropped, and the count error counter counts once for each run of dropped
-  words.
+  is dropped, and the count error counter counts once for each stream's run of
+  dropped words, so at most once a stream between two fields.
 
 3.4 An ended field
 ------------------
@@ -459,17 +459,22 @@ from the first accepted input word to the last sent output word.
 11.1 Clocks
 -----------
 
-The three clocks are asynchronous to each other.
+The three clocks are asynchronous to each other. Their rated periods are
+listed below.
 
 .. table:: Clocks
 
-   =====  =========  ===========================  ==========================
-   Clock  Period     Domain                       Uncertainty setup / hold
-   =====  =========  ===========================  ==========================
-   clk    8.417 ns   core, memories, MBIST         0.253 / 0.05 ns
-   pclk   20 ns      APB registers                 0.6 / 0.05 ns
-   tck    50 ns      TAP                           1.5 / 0.05 ns
-   =====  =========  ===========================  ==========================
+   =====  ============  ===========================  ==========================
+   Clock  Rated period  Domain                       Uncertainty setup / hold
+   =====  ============  ===========================  ==========================
+   clk    8.417 ns      core, memories, MBIST         0.253 / 0.05 ns
+   pclk   20 ns         APB registers                 0.6 / 0.05 ns
+   tck    50 ns         TAP                           1.5 / 0.05 ns
+   =====  ============  ===========================  ==========================
+
+Each clock may run at any frequency up to its rated one, in any ratio to the
+others. After rst_n the core takes the APB settings again only once pclk
+runs.
 
 In test_mode a clock mux wrapper puts the core and APB domains on tck, so tck
 reaches every register. Every crossing goes through a synchroniser wrapper or
@@ -495,11 +500,8 @@ returns to idle from its own reset and waits for the other.
 rst_n resets the core and presetn the APB registers. Each is asserted
 asynchronously and released through a reset synchroniser. jtag_trst_n resets
 the TAP directly, and its release is timed as a tck input, so that the TAP
-leaves Test-Logic-Reset on the first tck edge with TMS low. A clock gate in
-front of registers with an asynchronous reset is also enabled while the
-core reset is asserted, so those registers take their reset value at a clock
-edge as well, in a simulation that starts with the reset already low. A
-reset of one domain alone has the effects below.
+leaves Test-Logic-Reset on the first tck edge with TMS low. A reset of one
+domain alone has the effects below.
 
 .. table:: Reset of one domain alone
 
@@ -512,10 +514,14 @@ reset of one domain alone has the effects below.
                  word, and the next field starts at R = 0. The field in progress is
                  lost and not sent. APB and TAP registers keep their values, and
                  the core takes the APB settings again within one handshake.
+                 rst_n clears MBIST_STATUS. Its done and busy bits follow two tck
+                 edges later, through their synchronisers.
    presetn       APB registers return to their defaults and apb_ready stays low while
-                 it is asserted. The core runs on: the field in progress and the
-                 fields already started keep their settings, and the defaults reach
-                 the core for the next field start.
+                 it is asserted. The core runs on. The field in progress and the
+                 fields already started keep their settings, and fields that start
+                 while presetn is held keep the settings the core holds. The
+                 defaults reach the core within one handshake after presetn is
+                 released, for the next field start after that.
    jtag_trst_n   TAP returns to Test-Logic-Reset and MBIST_CTRL to zero. A running
                  MBIST test is aborted and the core restarts as after rst_n. With no
                  test running, the core is not affected.
@@ -530,6 +536,39 @@ reset, which from release 1.4 may be saturated. After presetn alone they read 0
 until the first snapshot arrives.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+The gated registers with an asynchronous reset are listed below. Only the
+pf_window gates and the settings gates of apb_regs are also enabled while
+their reset is asserted, so that their registers take the reset value at a
+clock edge as well. The other registers take it only on a falling edge of
+their reset net. In a two-state simulation whose reset nets start low they
+keep their start values, so such a simulation must release the resets with
+the clocks running before it first asserts them. Silicon is not affected.
+In the table, core stands for rst_n or the restart of an MBIST test (section
+12.3).
+
+.. table:: Gated registers with an asynchronous reset
+
+   ==========  ===============  ======================  ========  =============
+   Unit        Gate             Registers               Reset     Open in reset
+   ==========  ===============  ======================  ========  =============
+   pf_window   u_clear_gate,    clear, period, count    core      yes
+               u_period_gate,   and limit
+               u_count_gate,
+               u_limit_gate
+   apb_regs    u_cg_size,       FIELD_SIZE and          presetn   yes
+               u_cg_threshold   VOTE_THRESHOLD
+   apb_regs    u_cg_count       core counters           rst_n     no
+   apb_regs    u_cg_cfg         core copy of the        rst_n     no
+                                settings
+   apb_regs    u_cg_rdata       response (slverr)       presetn   no
+   apb_regs    u_cg_snap        snapshot                presetn   no
+   me_input    u_field_gate,    row base, in-field and  core      no
+               u_item_gate      turn flags
+   mbist       u_cg_engine      engine                  rst_n     no
+   vote_array  u_gate_period,   period and sequence     core      no
+               u_gate_sequence
+   ==========  ===============  ======================  ========  =============
 
 11.3 Modes
 ----------
@@ -589,10 +628,10 @@ run seen low after rst_n. An abort by clearing run or by jtag_trst_n leaves
 the engine outside IDLE, so steps 4 and 5 of section 12.3 are clocked and the
 core is released as after rst_n.
 
-The settings gates of the APB side are also open while presetn is asserted,
-and the registers keep their write condition, so the edge that releases
-presetn loads nothing. A saturated error counter is still clocked on its
-event and holds (section 3.5).
+The settings registers of the APB side keep their write condition, so the
+edge that releases presetn loads nothing through their gates, which are open
+during the reset (section 11.2). A saturated error counter is still clocked
+on its event and holds (section 3.5).
 
 12. Test
 ========

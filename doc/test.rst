@@ -266,7 +266,7 @@ Its fields are given below.
 
 The macro and port are taken when run rises and ignored until run falls. A
 selection with no such port (macro 14 or 15, or port B of a PF bank) tests
-nothing and ends with done and fail set. The macro numbers are given below.
+nothing and ends with done and fail set and the address field 0. The macro numbers are given below.
 
 .. table:: Macro numbers
 

@@ -32,7 +32,7 @@ max    = 498741
 # ---- Macro pins ------------------------------------------------------------------
 [[timing.macro_pin]]
 name   = ["u_pf_rmw_*.u_ram.u_macro/A_DOUT*"]
-reason = "the single-port SRAM's slow and fast Liberty set A_DOUT's capacitance limit to 6.4e-14 pF, the typical view's 64 fF written in farads; the SDC holds the pins to 64 fF"
+reason = "the platform's Liberty of the single-port SRAM, which the flow reads, sets A_DOUT's capacitance limit to 6.4e-14 pF at all three corners, which no load meets, while the kit's own Liberty gives 0.064 pF at all three; the SDC holds the pins to 64 fF"
 
 # ---- Timing modes --------------------------------------------------------------
 [[mode]]
