@@ -83,7 +83,8 @@
       "+test=stalls +seed=2",
       "+test=apb",
       "+test=test_mode",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=tap_update"
     ]
   },
   "spec": "doc/spec.rst",

@@ -133,7 +133,9 @@ wrap from 255 to 0 (specification, section 3.5).
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Data and
 instructions shift least significant bit first. jtag_tdo changes on the
 falling edge of tck and is 0 outside Shift-IR and Shift-DR. The instruction
-register captures 0101 and resets to IDCODE.
+register captures 0101, takes a new instruction at the falling edge of tck in
+Update-IR and IDCODE at the falling edge in Test-Logic-Reset, and resets to
+IDCODE.
 
 .. table:: Instructions
 
@@ -149,7 +151,11 @@ register captures 0101 and resets to IDCODE.
 4.2 MBIST registers
 -------------------
 
-MBIST_CTRL is written on Update-DR and captures its own value on Capture-DR.
+MBIST_CTRL is written at the falling edge of tck in Update-DR, so that a
+write takes effect with tck stopped in that state, and captures its own value
+on Capture-DR. A write that sets run must come with busy clear, and
+MBIST_CTRL must not be written again for three clk cycles after it, so that
+the engine takes a settled macro and port.
 
 .. table:: MBIST_CTRL
 

@@ -114,10 +114,12 @@ the clock muxes. The domains are listed below.
    ==========  ============================  ===========  ===================
    Domain      Clock path in test_mode       Flip-flops   Edge
    ==========  ============================  ===========  ===================
-   clk         tck through u_clk_mux_core    5,648        rising
+   clk         tck through u_clk_mux_core    5,752        rising
    pclk        tck through u_clk_mux_apb     130          rising
-   tck         tck directly                  54           rising
-   tck         tck through an inverter       1            falling (TDO)
+   tck         tck directly                  44           rising
+   tck         tck through an inverter       11           falling (TDO,
+                                                          instruction and
+                                                          MBIST_CTRL)
    ==========  ============================  ===========  ===================
 
 Where a chain passes from one rising-edge domain to another, a lockup latch
@@ -130,8 +132,11 @@ up to half a period cannot break the shift.
 
 Falling-edge flip-flops end their chain and need no latch before them, because
 a rising-edge launch and a falling-edge capture already leave half a period
-for hold. A falling-edge flip-flop at the end of a chain takes the bit that
-the flip-flop before it took on the same cycle, so it adds no shift cycle.
+for hold. They follow the rising-edge flip-flops of their own clock, so that
+outside the scan modes their scan inputs change only on tck's rising edge,
+half a period from their own. The first falling-edge flip-flop takes the bit
+that the flip-flop before it took on the same cycle, so it adds no shift
+cycle, and each further one adds one.
 
 5. Shift and capture
 ====================
@@ -188,8 +193,8 @@ straight to the registers. tck is the shift and capture clock, and scan_en
 is 1 while shifting and 0 for the capture cycle. While scan_en is high the
 clock gates pass tck to every gated register, and every macro enable is
 gated low (Myrtle-VFI block specification, section 12.1), so shifting never
-reads or writes a macro. The falling-edge TDO register ends one chain and
-adds no shift cycle. Patterns for the tester take the timing set of
+reads or writes a macro. The falling-edge TAP registers end one chain, and
+the first of them adds no shift cycle. Patterns for the tester take the timing set of
 section 11.1.
 
 The spare cells that release 1.1 adds (instances spare_*) are not in the
@@ -223,9 +228,9 @@ the scan multiplexer that scan_en holds closed.
 The TAP and the MBIST registers are specified in the Myrtle-VFI interface
 description, section 4. They are restated here in the form the tester uses,
 and the interface description governs where the two differ. The TAP's own
-registers are scanned like every other flip-flop. The falling-edge TDO
-register ends one chain, so in shift mode jtag_tdo follows that chain's
-scan_out.
+registers are scanned like every other flip-flop. The falling-edge TDO,
+instruction and MBIST_CTRL registers end one chain, so in shift mode jtag_tdo
+follows one of that chain's last stages.
 
 7.1 Instructions
 ----------------
@@ -233,8 +238,9 @@ scan_out.
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Data and
 instructions shift least significant bit first. jtag_tdo changes on the
 falling edge of tck and is 0 outside Shift-IR and Shift-DR. The instruction
-register captures 0101 and resets to IDCODE. The instructions are listed
-below.
+register captures 0101, takes a new instruction at the falling edge of tck in
+Update-IR and IDCODE at the falling edge in Test-Logic-Reset, and resets to
+IDCODE. The instructions are listed below.
 
 .. table:: TAP instructions
 
@@ -250,8 +256,8 @@ below.
 7.2 MBIST registers
 -------------------
 
-MBIST_CTRL is written on Update-DR and captures its own value on Capture-DR.
-Its fields are given below.
+MBIST_CTRL is written at the falling edge of tck in Update-DR and captures
+its own value on Capture-DR. Its fields are given below.
 
 .. table:: MBIST_CTRL
 
@@ -940,8 +946,8 @@ its least slack from the drive time at the port (10 ns after tck rises
 there) to every register pin it reaches, against that pin's setup and hold
 at the capturing tck edge. An output's margin is the time from its last
 change after the launching edge to the 40 ns strobe, with jtag_tdo and the
-chain that ends on the TDO register launched on tck's falling edge, and from
-the strobe to its first change after the next launch. Inputs that change
+chain that ends on the falling-edge TAP registers launched on tck's falling
+edge, and from the strobe to its first change after the next launch. Inputs that change
 only while tck is stopped (test_mode and the resets in the scan files) and
 outputs that the file holds constant are not timed.
 

@@ -92,13 +92,23 @@ module jtag_tap (
   always_ff @(posedge tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       ir_shift_q <= '0;
-      ir_q       <= IR_IDCODE;
     end else begin
       case (state_q)
-        TEST_LOGIC_RESET: ir_q       <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift_q <= IR_CAPTURE;
-        SHIFT_IR:         ir_shift_q <= {jtag_tdi, ir_shift_q[3:1]};
-        UPDATE_IR:        ir_q       <= ir_shift_q;
+        CAPTURE_IR: ir_shift_q <= IR_CAPTURE;
+        SHIFT_IR:   ir_shift_q <= {jtag_tdi, ir_shift_q[3:1]};
+        default:    ;
+      endcase
+    end
+  end
+
+  // Update stage on the falling edge, so that a new instruction is in effect within Update-IR
+  always_ff @(negedge tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      ir_q <= IR_IDCODE;
+    end else begin
+      case (state_q)
+        TEST_LOGIC_RESET: ir_q <= IR_IDCODE;
+        UPDATE_IR:        ir_q <= ir_shift_q;
         default:          ;
       endcase
     end
@@ -185,8 +195,9 @@ module jtag_tap (
   end
 
   // Only jtag_trst_n clears MBIST_CTRL. Passing through Test-Logic-Reset with
-  // TMS keeps a running test going.
-  always_ff @(posedge tck or negedge jtag_trst_n) begin
+  // TMS keeps a running test going. The update stage takes the falling edge in
+  // Update-DR, so that a write takes effect with tck stopped there.
+  always_ff @(negedge tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       ctrl_run_q   <= 1'b0;
       ctrl_port_q  <= 1'b0;

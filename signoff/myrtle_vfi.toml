@@ -108,7 +108,7 @@ reason = "status snapshot held on the core side while the synchronised request i
 [[crossing]]
 scheme = "qualified"
 from   = ["u_jtag_tap.ctrl_macro_q", "u_jtag_tap.ctrl_port_q"]
-reason = "MBIST selection, loaded into the engine only on the rising edge of the synchronised run bit and held by the TAP while run is set"
+reason = "MBIST selection, changed only by an Update-DR of MBIST_CTRL at the falling tck edge that also sets run; the engine loads it at the clk edge that starts a test, three clk cycles after run rises with busy clear, and ignores it until run falls, and the interface allows no other write of MBIST_CTRL in those three cycles (the shortest DR scan between two Update-DRs takes five tck cycles, 250 ns at 20 MHz)"
 
 [[crossing]]
 scheme = "other"
