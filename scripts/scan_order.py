@@ -13,6 +13,7 @@ import time
 
 DOMAIN_PENALTY = 5000.0
 FALL_PENALTY = 1.0e7
+FOREIGN_FALL_PENALTY = 1.0e9
 LONG_WEIGHT = 10.0
 OVER_WEIGHT = 200.0
 NEIGHBOURS = 10
@@ -95,7 +96,12 @@ class Costs:
         if hop > self.hard_hop:
             cost += OVER_WEIGHT * (hop - self.hard_hop)
         if a.group != b.group:
-            cost += FALL_PENALTY if "fall" in (a.edge, b.edge) else DOMAIN_PENALTY
+            if "fall" not in (a.edge, b.edge):
+                cost += DOMAIN_PENALTY
+            elif a.domain == b.domain:
+                cost += FALL_PENALTY
+            else:
+                cost += FOREIGN_FALL_PENALTY
         return cost
 
     def hop(self, i, j):
@@ -493,7 +499,35 @@ def open_tour(tour, cells, start):
     falling = [city for city in path if cells[city].edge == "fall"]
     if falling and path[-len(falling):] != falling:
         raise SystemExit("scan_order: the falling-edge flip-flops do not end the path")
+    # In functional operation the models check a scan input whatever the scan enable, so the falling-edge
+    # flip-flops must take their scan input from their own clock's rising-edge flip-flops.
+    if falling and len(path) > len(falling):
+        before = cells[path[-len(falling) - 1]]
+        if before.domain != cells[falling[0]].domain:
+            raise SystemExit("scan_order: the falling-edge flip-flops follow %s of domain %s"
+                             % (before.name, before.domain))
     return path
+
+
+def join_falling(tour, cells, start):
+    """The closed tour with the falling-edge cells' own rising-edge domain moved in just ahead of them."""
+    at = tour.index(start)
+    path = tour[at + 1:] + tour[:at]
+    if cells[path[0]].edge == "fall":
+        path.reverse()
+    falling = [city for city in path if cells[city].edge == "fall"]
+    if not falling or len(path) == len(falling):
+        return tour
+    domain = cells[falling[0]].domain
+    if cells[path[-len(falling) - 1]].domain == domain:
+        return tour
+    rising = [city for city in path if cells[city].group == domain]
+    if not rising:
+        return tour
+    others = [city for city in path if cells[city].edge != "fall" and cells[city].group != domain]
+    if distance(cells[rising[0]], cells[falling[0]]) < distance(cells[rising[-1]], cells[falling[0]]):
+        rising.reverse()
+    return [start] + others + rising + path[len(path) - len(falling):]
 
 
 def move_first_stages(path, cells):
@@ -690,6 +724,9 @@ def main():
     tour = tree_tour(cells, pitch, cost, cost.hard_hop)
     budget = Budget(args.steps)
     tour = improve(tour, cost, neighbours, budget)
+    joined = join_falling(tour, cells, cost.start)
+    if joined is not tour:
+        tour = improve(joined, cost, neighbours, Budget(args.steps // 4), seed=2)
 
     # ---- Chains --------------------------------------------------------------
     path = open_tour(tour, cells, cost.start)
