@@ -27,9 +27,9 @@ global_route -start_incremental
 # their gates put them, so all three are measured here on the extraction and trimmed. A tree that is early gets
 # buffers in front of each branch that reaches no clock mux, which for clk and pclk is the root behind their mux, so
 # the whole tree moves and its skew stays. A late tck or pclk tree is sized up cell by cell, and pclk may lose
-# buffers. clk has too many cells for that search, and sizing whole levels of it up was seen to cut the SRAM clock
-# lead below 0.3 ns, so a late clk tree is left to the clock report. Each step is timed on placement
-# estimates against the same estimate before it, which cancels their error on the long wires.
+# buffers and pairs of inverters. clk has too many cells for that search, and sizing whole levels of it up was seen
+# to cut the SRAM clock lead below 0.3 ns, so a late clk tree is left to the clock report. Each step is timed on
+# placement estimates against the same estimate before it, which cancels their error on the long wires.
 set insertion_targets {clk 1.829 tck 2.724 pclk 0.853}
 set sized_clocks      {tck pclk}
 set removal_clocks    {pclk}
@@ -214,6 +214,46 @@ proc driver_kind {net} {
 }
 
 # Puts a taken-out buffer back on its loads, at its place and under its own cell and net names
+# An inverter whose only load is another inverter, as a pair that can go together where the net above it keeps
+# eight loads at most. Gives the second inverter and its load pins, or an empty list.
+proc inverter_pair {name} {
+    if {![string match sg13g2_inv_* [master_of $name]]} { return {} }
+    set out [output_net [[ord::get_db_block] findInst $name]]
+    if {[load_count $out] != 1} { return {} }
+    set second ""
+    foreach iterm [$out getITerms] {
+        if {![$iterm isOutputSignal]} { set second [[$iterm getInst] getName] }
+    }
+    if {![string match sg13g2_inv_* [master_of $second]]} { return {} }
+    set loads [buffer_loads $second]
+    if {![llength $loads] || [llength $loads] != [llength [get_pins -quiet $loads]]} { return {} }
+    set driver_net [input_net $name]
+    if {[driver_kind $driver_net] ni {buffer gate} || [llength $loads] + [load_count $driver_net] - 1 > 8} { return {} }
+    return [list $second $loads]
+}
+
+# The insertion command takes buffers alone, so a pair of inverters is put back cell by cell
+proc restore_pair {input loads first second} {
+    set block [ord::get_db_block]
+    set net   $input
+    foreach cell [list $first $second] {
+        lassign $cell name master location net_name
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        set out [odb::dbNet_create $block $net_name]
+        $out setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $out
+        set net $out
+    }
+    foreach pin $loads {
+        set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 proc restore_buffer {master loads location name net_name} {
     set block   [ord::get_db_block]
     set microns [$block getDbUnitsPerMicron]
@@ -371,10 +411,43 @@ foreach {clock target} $insertion_targets {
                 set best_estimate $trial
             }
         }
+        foreach name [expr {$clock in $removal_clocks ? [tree_buffers $clock] : {}}] {
+            set pair [inverter_pair $name]
+            if {![llength $pair]} continue
+            if {[lmap item [get_property [get_pins $name/Y] clocks] { get_name $item }] ne $clock} continue
+            lassign $pair second loads
+            set first_master  [master_of $name]
+            set second_master [master_of $second]
+            set first_location  [[[ord::get_db_block] findInst $name] getLocation]
+            set second_location [[[ord::get_db_block] findInst $second] getLocation]
+            set first_net  [[output_net [[ord::get_db_block] findInst $name]] getName]
+            set second_net [[output_net [[ord::get_db_block] findInst $second]] getName]
+            set input [input_net $name]
+            take_out $second
+            take_out $name
+            estimate_parasitics -placement
+            set trial [insertion_mean $clock]
+            restore_pair $input $loads [list $name $first_master $first_location $first_net] \
+                [list $second $second_master $second_location $second_net]
+            estimate_parasitics -placement
+            set trial_distance [expr {abs([dict get $extracted $clock] + $trial - $start - $target)}]
+            if {$trial < $estimate - 0.002 && $trial_distance < $best_distance - 0.001} {
+                set best [list pair $name]
+                set best_distance $trial_distance
+                set best_estimate $trial
+            }
+        }
         if {$best eq ""} break
         lassign $best move name
         set master [master_of $name]
-        if {$move eq "remove"} {
+        if {$move eq "pair"} {
+            set second [lindex [inverter_pair $name] 0]
+            set second_master [master_of $second]
+            take_out $second
+            take_out $name
+            estimate_parasitics -placement
+            lappend changes [list $clock $name $master removed] [list $clock $second $second_master removed]
+        } elseif {$move eq "remove"} {
             take_out $name
             estimate_parasitics -placement
             lappend changes [list $clock $name $master removed]
