@@ -83,8 +83,7 @@
       "+test=stalls +seed=2",
       "+test=apb",
       "+test=test_mode",
-      "+test=saturate",
-      "+test=tap_update"
+      "+test=saturate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -33,8 +33,8 @@ FAIL as its last line of its own.
 Sign-off runs the bench in Verilator once for each entry of the design
 description, and adds +period_ns with the period of clk. A run is named after
 its plusargs (test=stalls,seed=2). Run saturate came with release 1.4 and is
-the twelfth entry, and run tap_update is the thirteenth. The runs are listed
-below.
+the twelfth entry. The specification's limit is twelve runs, so the update
+check of the TAP (below) ends run mbist. The runs are listed below.
 
 .. table:: Testbench runs
 
@@ -54,8 +54,8 @@ below.
    +test=resets           core_reset, apb_reset,      each reset alone in mid-traffic, with an access in the first
                           tap_reset, reset_clear      cycle after it ends, and the window clear after a core reset
    +test=mbist            mbist                       March C- on all 20 ports, two selections with no such port, a
-                                                      rewrite of MBIST_CTRL during a test, and aborts in mid-traffic
-                                                      by run and by jtag_trst_n
+                                                      rewrite of MBIST_CTRL during a test, aborts in mid-traffic
+                                                      by run and by jtag_trst_n, and the TAP's update check
    +test=stalls           stalls                      30 % gaps on both input streams and out_ready low in 40 % of
                                                       cycles, at the default stimulus
    +test=stalls +seed=2   stalls                      the same at seed 2
@@ -66,9 +66,6 @@ below.
    +test=saturate         none, streams built by      each error counter driven past 255 on 8 x 8 fields and
                           the bench                   ERROR_COUNT read at 254, 255 and 259 events of each, then rst_n
                                                       alone and counting from 0 again (release 1.4 only)
-   +test=tap_update       apb                         one field, then MBIST_CTRL written with run set and tck stopped
-                                                      low in Update-DR, both ready outputs low within 8 clk cycles,
-                                                      and the test run to its end once tck runs again
    =====================  ==========================  ==================================================================
 
 Run resets takes its four cases in turn. Between two cases every reset is
@@ -110,24 +107,27 @@ so the check catches a restart that ends early or late. A full March test
 holds them low for at least 6,144 cycles (5,120 operations and the 1,024
 cycles of the clear).
 
-Run tap_update checks that a write of MBIST_CTRL takes effect within
-Update-DR. After one field of case apb the core is idle with both ready
-outputs high. An IR scan selects MBIST_CTRL, and a DR scan from Run-Test/Idle
-shifts 0x01 (PF0, port A, run set) with TMS high on the last bit and then
-once more to enter Update-DR. tck falls once in Update-DR and is then held low
-while clk runs on, as IEEE 1149.1 allows in any state. Both ready outputs must
-be low within 8 clk cycles of that falling edge. With the update stage on
-that edge they fall after 4 (two synchroniser stages, the hold register and
-the ready register), and the other 4 cycles are margin for the phase of tck
-against clk. tck then runs again, MBIST_STATUS is polled until done is set,
-the test must pass on macro 0, and run is cleared. The run takes 9,368 clk
-cycles.
+The update check that ends run mbist shows that a write of MBIST_CTRL takes
+effect within Update-DR. After the run's last field the core is idle with
+both ready outputs high. An IR scan selects MBIST_CTRL, and a DR scan from
+Run-Test/Idle shifts 0x01 (PF0, port A, run set) with TMS high on the last
+bit and then once more to enter Update-DR. tck falls once in Update-DR and
+is then held low while clk runs on, as IEEE 1149.1 allows in any state. Both
+ready outputs must be low within 8 clk cycles of that falling edge. With the
+update stage on that edge they fall after 4 (two synchroniser stages, the
+hold register and the ready register), and the other 4 cycles are margin for
+the phase of tck against clk. tck then runs again, MBIST_STATUS is polled
+until done is set, the test must pass on macro 0, and run is cleared. The
+check adds 6,299 clk cycles to run mbist (142,838 in all). +test=tap_update
+runs the same check after one field of case apb, in 9,368 clk cycles, for a
+short run outside the sign-off list.
 
 An update stage on the rising tck edge that leaves Update-DR loads
 MBIST_CTRL only when tck runs again, so the ready outputs stay high and the
-run fails with the line below. In Verilator and in the project simulator the
-run passes with MBIST_CTRL and the instruction register updated on the falling
-edge in Update-DR and Update-IR, and fails with the rising-edge update.
+check fails with the line below. Run mbist and run tap_update pass in
+Verilator with MBIST_CTRL and the instruction register updated on the falling
+edge in Update-DR and Update-IR, and fail with the rising-edge update; run
+tap_update does the same in the project simulator.
 
 .. code-block:: text
 
