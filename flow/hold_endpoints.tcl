@@ -19,13 +19,29 @@ read_spef $::env(FLOW_SPEF)_$corner.spef
 
 # ---- Hold and removal ---------------------------------------------------------
 # Every register pin whose early check (hold or removal) has less than the ECO margin. Output ports are left to the
-# flow, because a delay cell there costs the port budget in the functional modes.
+# flow, because a delay cell there costs the port budget in the functional modes, except the APB outputs, which
+# have about 9 ns of setup slack on pclk's 20 ns period. In the scan modes their registers are timed against the tck
+# reference through the pclk tree, which the insertion trim shortens, so an APB output that misses gets its delay
+# cell at the input of its port buffer.
 set margin 0.05
 set record [open $reports/hold_${mode}_$corner.tsv w]
 foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    puts $record [format "%s\t%s\t%.4f" $mode [get_full_name $pin] [get_property $path slack]]
+    set pin   [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {[get_property $pin is_port]} {
+        if {$slack >= 0 || ![string match apb_* [get_full_name $pin]]} continue
+        set net    [[ord::get_db_block] findBTerm [get_full_name $pin]]
+        set driver ""
+        foreach iterm [[$net getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            error "output [get_full_name $pin] misses hold by $slack ns and has no port buffer"
+        }
+        puts $record [format "%s\t%s\t%.4f" $mode [$driver getName]/A $slack]
+        continue
+    }
+    puts $record [format "%s\t%s\t%.4f" $mode [get_full_name $pin] $slack]
 }
 close $record
 
