@@ -824,7 +824,11 @@ the parasitics of the layout as routed and with its metal fill counted as
 grounded metal. The four cases make 64 runs. The player is the one of
 section 12, with the pins held low, the resets asserted and every clock
 stopped for 50 ns before the first vector, so that the nets leave their
-unknown start before any clock edge reaches a register.
+unknown start before any clock edge reaches a register. tck is left
+unknown for the first 25 ns of that time and then held low, because a tck
+held low from the start would raise the inverted branch of the falling-edge
+TAP registers from unknown while their reset clears the scan inputs, which
+the cell models report as a setup violation.
 
 14.1 Delays
 -----------

@@ -376,10 +376,17 @@ module tester_tb;
 
     // A timed run holds every pin low, resets asserted and clocks stopped, before the free clock starts and the
     // first vector, so that the nets leave their unknown start before any clock edge arrives, as on a tester
-    // before the pattern starts.
+    // before the pattern starts. tck stays unknown for the first half of that time: its inverted branch would
+    // otherwise rise from unknown while the resets clear the falling-edge TAP registers' scan inputs, which the
+    // models report as a setup violation.
     if (!$value$plusargs("settle=%f", settle))
       settle = 0.0;
-    #(settle);
+    if (settle > 0.0) begin
+      driven[0] = 1'bx;
+      #(settle / 2.0);
+      driven[0] = 1'b0;
+      #(settle / 2.0);
+    end
 
     // The free-running clock starts in the first tester cycle, off the tck grid. Timed runs move its start to
     // place a crossing on a chosen edge, and a bad case cuts its period.
