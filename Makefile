@@ -171,7 +171,7 @@ ROUTE_FILES  := $(STAGE_FILES) $(PNR_HOOKS)
 
 # ---- Spare cells ----------------------------------------------------------------
 # The report checks the group count of the specification's spare plan and the reach from every logic cell.
-SPARE_GROUPS := 51
+SPARE_GROUPS := 49
 SPARE_REACH  := 400
 
 spares: $(BASE_FLOW)/spares.odb

@@ -1045,8 +1045,9 @@ tile that holds logic gets groups by its share of the cell area, at least
 one. Within a tile the cells are split by recursive bisection of their area,
 and each group goes to the centre of its part, so that groups stand closer
 where the logic is dense. The minimum of one group in every tile raises the
-count to 51 groups, 1,020 cells and 17,119 um2, which is 2.6% of the placed
-area and 2.44% of the routed logic area (run release-3).
+count to 49 groups, 980 cells and 16,449 um2, which is 2.5% of the placed
+area (flow build of release 2.1). The count follows the placement: releases
+1.1 to 2.0 had 51 groups.
 
 A group takes the free footprint nearest its target that lies whole on rows
 and 10 um from other groups, outside the zones below. Cells placed there

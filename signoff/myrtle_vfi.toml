@@ -214,7 +214,7 @@ release = true
 name    = "spare_group_removed"
 build   = "make fault-spare-group"
 command = "make spare-report BUILT=1"
-says    = "FAIL groups         50 groups, expected 51"
+says    = "FAIL groups         48 groups, expected 49"
 needs   = ["build/flow/final.def"]
 
 [[fault]]
