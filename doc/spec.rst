@@ -1118,8 +1118,10 @@ counted.
    =======================  ==================  ==================
 
 The decap requirement of section 19.3 is kept as derived from run
-release-1. The clock network of release 2.0 draws 8% more charge than that
-derivation assumes, and the placed decap was not sized again for it.
+release-1. The decap report judges the droop at the power groups of the
+release's own record run (doc/generated/power_groups.tsv). For release 2.1
+that is run signoff-5, where the clock network draws 5.59 mW (39.2 pC) and
+the vote array flip-flops 3.87 mW (27.2 pC), so the clock droop is 31.4 mV.
 
 19.2 Droop allowance
 --------------------

@@ -2,9 +2,8 @@
 # decap.mk : decap cell figures and the decap report
 # ==============================================================================
 
-# Included by the Makefile. The report reads the power by group of run release-1, the workload's power on which
-# the specification derives the decap (generated file, committed). decap-power renews it from the last whole
-# sign-off run. The decap stage's placement and bins come from the base layout, which a metal fix keeps.
+# Included by the Makefile. The report reads the power by group of the release's record run (generated file,
+# committed). decap-power renews it from the last whole sign-off run. The decap stage's placement and bins come from the base layout, which a metal fix keeps.
 
 .PHONY: decap-cells decap-power decap-report decap-report-bad fault-decap-refill
 
