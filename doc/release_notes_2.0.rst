@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_notes.rst : release 2.0 of the block
+.. release_notes_2.0.rst : release 2.0 of the block
 .. ===========================================================================
 
 ==================================

@@ -958,8 +958,9 @@ with each SRAM's access energy counted from its enable states, given to the
 sign-off analysis through its per-macro power input, because the analysis
 alone weights each SRAM state by the product of the enable duties and books
 the PF banks at a fraction of their energy (design review W1). Release 1.4
-drew 38.17 mW counted (27.98 mW as booked) and release 2.0 draws 34.65 mW
-(run signoff-4), against the goal of at most 34.4 mW.
+drew 38.17 mW counted (27.98 mW as booked), release 2.0 34.65 mW (run
+signoff-4) and release 2.1 draws 33.04 mW (run signoff-5), against the goal
+of at most 34.4 mW.
 
 17. Timing budgets
 ==================

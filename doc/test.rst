@@ -206,9 +206,9 @@ them with their inputs tied, never as scan cells. Faults on the spares are
 untestable and are best left out of the fault list.
 
 Release 1.4 took 24 spare gates of four groups into the counters'
-next-state logic (the metal fix eco1). Release 2.0 is a new layout with the
-saturating counters in its RTL and every spare free again, so ATPG must read
-the routed netlist of release 2.0 with its own chain file
+next-state logic (the metal fix eco1). Releases 2.0 and 2.1 are new layouts
+with the saturating counters in their RTL and every spare free again, so
+ATPG must read the routed netlist of release 2.1 with its own chain file
 (patterns/scan_chains.tsv). Patterns of earlier releases must not be reused:
 the chains, their order and the logic differ, and the clock gates of release
 2.0 open under scan_en in shift, so the gated registers shift like the

@@ -1,0 +1,144 @@
+.. ===========================================================================
+.. release_notes.rst : release 2.1 of the block
+.. ===========================================================================
+
+==================================
+Myrtle-VFI release 2.1
+==================================
+
+1. Release
+==========
+
+Release 2.1 is release 2.0 with the TAP's update stages on the falling edge
+of tck, as IEEE 1149.1 gives them: MBIST_CTRL takes a new value at the
+falling edge in Update-DR and the instruction register at the falling edge
+in Update-IR, and IDCODE in Test-Logic-Reset, so that a write takes effect
+with tck stopped in that state. Nothing else of the function changes. The
+block was laid out again from the new netlist with the flow of release 2.0,
+so every mask changes, while the outline, pins and supply taps stay those of
+release 1.4 and 2.0. The workload draws 33.04 mW with the SRAM power counted
+(run signoff-5), under the goal of 34.4 mW that release 2.0 missed.
+
+The release run and its result are given in section 4. Release 2.0 stays as
+its release notes describe it and is rebuilt by checking out commit
+b3ff6bf.
+
+2. Changes from release 2.0
+===========================
+
+.. table:: Changes
+
+   ==============================  ==============================================================
+   Item                            Change
+   ==============================  ==============================================================
+   TAP update stages               MBIST_CTRL and the instruction register load on the falling
+                                   tck edge (interface description, sections 4.1 and 4.2); ten
+                                   falling-edge registers join the TDO register
+   MBIST_CTRL writes               a write that sets run must come with busy clear, and no other
+                                   write may follow within three clk cycles (interface
+                                   description, section 4.2)
+   Bench                           run mbist ends with the update check: tck stopped low in
+                                   Update-DR, both ready outputs low within 8 clk cycles
+   Scan order                      the falling-edge TAP registers end one chain behind tck's own
+                                   rising-edge registers (test description, section 4)
+   Timed tester runs               tck unknown for the first 25 ns of the 50 ns settle, then low
+                                   (test description, section 14)
+   Insertion trim                  a late pclk tree may also lose a pair of inverters
+   APB output hold                 an APB output that misses hold in the scan modes gets a delay
+                                   cell at its port buffer (34 on this layout)
+   Spare cells                     49 groups, as the placement gives them (51 in release 2.0)
+   Decap report                    judges the droop at the power groups of the record run
+   ==============================  ==============================================================
+
+3. Drop-in
+==========
+
+The abstract's pins, outline and supply taps equal release 1.4's, and the
+clock report holds each insertion mean within 0.1 ns of release 1.4's on
+the routed layout at the slow corner.
+
+.. table:: Clock insertion at the slow corner, clock report on the routed layout
+
+   ==========================  ===========  ===========  ==========  =========
+   Group                       Release 1.4  Release 2.1  Change      Tolerance
+   ==========================  ===========  ===========  ==========  =========
+   clk, all registers (mean)   1.829 ns     1.879 ns     +0.050 ns   0.1 ns
+   clk, output port registers  1.839 ns     1.869 ns     +0.030 ns   0.1 ns
+   clk, ME port registers      1.467 ns     1.489 ns     +0.022 ns   max 1.85
+   pclk, all registers (mean)  0.853 ns     0.937 ns     +0.084 ns   0.1 ns
+   tck, functional registers   2.724 ns     2.702 ns     -0.022 ns   0.1 ns
+   ==========================  ===========  ===========  ==========  =========
+
+In the slow timing model, which the chip reads, the clk and tck insertion
+arcs stay within 0.1 ns of release 1.4's. The clock-to-output arcs of
+out_data move 0.10 to 0.14 ns later, and the pclk tree's latest register
+0.23 ns later and its earliest 0.19 ns earlier, so the drop-in check fails
+on 96 arcs (section 5).
+
+4. Results
+==========
+
+The results of the record run signoff-5 are listed below. The release run
+is described in the README, which names its commit and result.
+
+.. table:: Results of release 2.1 (run signoff-5)
+
+   ===============================  ===================================================================
+   Check                            Result
+   ===============================  ===================================================================
+   Sign-off                         30 checks pass: setup +0.276 ns, hold +0.001 ns, IR drop 0.29% at
+                                    33.04 mW, DRC and LVS clean, goals met; faults fails on two clean
+                                    copies (section 5)
+   Clock report                     15 of 15: insertion means within 0.1 ns of release 1.4's, SRAM
+                                    clock lead 0.313 to 0.456 ns
+   Scan, MBIST, macro test          8 of 8 chains (738 to 745 stages, 0.94%), 20 of 20 ports, 87
+                                    patterns on 20 ports
+   Tester patterns                  16 of 16 on the routed netlist; 64 of 64 timed runs and both
+                                    crossing runs pass
+   Tester margins                   inputs +8.31 ns, outputs +11.45 ns
+   Fill timing                      50 checks pass; SRAM clock lead 0.311 to 0.462 ns on the
+                                    sign-off extraction
+   Spare and decap reports          8 and 7 checks pass (decap on the run's own power groups)
+   Own mutants                      77 of 77 killed
+   ===============================  ===================================================================
+
+5. Known weaknesses
+===================
+
+The weaknesses of release 2.0 (its release notes, section 6) still hold,
+except the power goal, the SRAM clock lead on the sign-off extraction, the
+timed crossing runs and the clk spread in the timing models, which this
+layout meets. Release 2.1 adds or keeps the weaknesses below.
+
+Tree-stage SRAM lead
+   At the tree stage the builder leaves u_wb_port_2.u_ram_1's clock pins
+   0.18 ns ahead of their registers, so the clean copy of the planted fault
+   clock_sram_on_root fails the clock report and the fault cannot run. The
+   routed layout meets the lead after the ECO stage's trim. The fault stays
+   open in signoff/pending.
+
+Timing models against release 1.4
+   92 out_data clock-to-output arcs are 0.10 to 0.14 ns later and the pclk
+   tree spreads 0.23 ns later and 0.19 ns earlier than release 1.4's; the
+   drop-in check fails on them.
+
+Timing-fault bad case
+   make tester-timed-bad: the race fault at u_me_input.entry[78] leaves no
+   hold row or no mismatch on scan_out[0], so that bad case no longer shows
+   that the timed runs catch a clock race.
+
+Hold margin
+   The worst hold slack at sign-off is +0.001 ns (scan shift, fast).
+
+MBIST_CTRL rewrite window
+   The engine takes the macro and port at the clk edge that starts a test,
+   three clk cycles after run rises. A second write of MBIST_CTRL within
+   those cycles, or a write that sets run while an aborted test still
+   drains, can meet that edge. The interface description forbids both.
+
+6. Not delivered
+================
+
+As in release 2.0: no stuck-at pattern set and no fault coverage of the
+standard-cell logic. ATPG must read the routed netlist of release 2.1 (test
+description, section 5.1).
