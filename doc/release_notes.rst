@@ -19,9 +19,15 @@ so every mask changes, while the outline, pins and supply taps stay those of
 release 1.4 and 2.0. The workload draws 33.04 mW with the SRAM power counted
 (run signoff-5), under the goal of 34.4 mW that release 2.0 missed.
 
-The release run and its result are given in section 4. Release 2.0 stays as
-its release notes describe it and is rebuilt by checking out commit
-b3ff6bf.
+The release is commit 2cd574d. In run release-8 a clean clone of it, with
+an empty build folder, was taken through ``make gds views tester-patterns
+THREADS=8`` and then ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, and
+rebuilt the layout of run signoff-5 exactly. The sign-off command passed 31
+checks and failed faults, because the clean copy of the planted fault
+clock_sram_on_root fails the clock report at the tree stage (section 5), so
+release 2.1 is not signed off. Two of the project's own checks fail as
+listed misses. Release 2.0 stays as its release notes describe it and is
+rebuilt by checking out commit b3ff6bf.
 
 2. Changes from release 2.0
 ===========================
@@ -78,8 +84,8 @@ on 96 arcs (section 5).
 4. Results
 ==========
 
-The results of the record run signoff-5 are listed below. The release run
-is described in the README, which names its commit and result.
+The results of the record run signoff-5 are listed below; run release-8
+gave the same figures and layout.
 
 .. table:: Results of release 2.1 (run signoff-5)
 
