@@ -186,6 +186,179 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ---- SRAM clock pins on the built tree ----------------------------------------
+# The builder can hang an SRAM's clock pins on a leaf of their own that sits below a leaf of distant registers, so
+# that those pins arrive with the registers and not 0.3 to 0.5 ns ahead of them. The lead of each SRAM clock pin is
+# taken as the clock report takes it: the mean slow-corner latency of the registers that drive the macro's inputs
+# or capture its outputs, less the pin's own. Pins of a macro that lead by less than the target move to the leaf net
+# of another clock pin of the same macro that meets it, where that net keeps eight loads at most. A tree buffer left
+# without loads is removed. The move stands only if every SRAM pin on that net then leads by 0.32 to 0.48 ns.
+set sram_lead_floor   0.3
+set sram_move_window  {0.32 0.48}
+# Both corners are loaded here, so the late arrival is the slow corner's, raised by the constraints' late derate.
+# The functional mode is held while the pins are judged, so that tck's branch through the clock muxes is left out.
+# The pins are judged on the platform's wire values alone, as the clock report judges the tree stage; the
+# extraction rules are read again afterwards for the repairs.
+set late_derate       1.05
+set_case_analysis 0 [get_ports test_mode]
+source $::platform/setRC.tcl
+estimate_parasitics -placement
+
+proc slow_latency {pin} {
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || abs($late) > 1e6} { return "" }
+    # A falling-edge register's arrival counts from the falling edge, which is not derated.
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} { error "[get_full_name $pin] is reached by [llength $clocks] clocks" }
+    set half [expr {[get_property $clocks period] / 2.0}]
+    if {$late > $half} { set late [expr {$late - $half}] }
+    return [expr {$late / $::late_derate}]
+}
+
+proc sram_neighbour_mean {macro} {
+    set cells {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+        foreach end [get_fanout -from $pin -endpoints_only] {
+            if {[get_property $end is_port]} continue
+            set cell [get_property $end instance]
+            dict set cells [get_full_name $cell] $cell
+        }
+    }
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {[string match *CLK [get_name $pin]]} continue
+        foreach cell [get_fanin -to $pin -startpoints_only -only_cells] { dict set cells [get_full_name $cell] $cell }
+    }
+    set values {}
+    dict for {name cell} $cells {
+        if {[string match RM_* [get_property $cell ref_name]]} continue
+        foreach clock_name {CLK GATE_N GATE} {
+            set pin [get_pins -quiet -of_objects $cell -filter "name == $clock_name"]
+            if {[llength $pin]} {
+                set value [slow_latency $pin]
+                if {$value ne ""} { lappend values $value }
+                break
+            }
+        }
+    }
+    if {![llength $values]} { error "no register beside SRAM [get_full_name $macro] is timed" }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Lead of every SRAM clock pin, by pin name
+proc sram_pin_leads {} {
+    set leads {}
+    foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_*"] {
+        set mean [sram_neighbour_mean $macro]
+        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+            if {![string match *CLK [get_name $pin]]} continue
+            set value [slow_latency $pin]
+            if {$value eq ""} { error "SRAM clock pin [get_full_name $pin] has no arrival" }
+            dict set leads [get_full_name $pin] [expr {$mean - $value}]
+        }
+    }
+    return $leads
+}
+
+proc iterm_of {name} {
+    set cut  [string last / $name]
+    set inst [$::block findInst [string range $name 0 [expr {$cut - 1}]]]
+    return [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+}
+
+proc net_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr count } }
+    return $count
+}
+
+set sram_moves {}
+set leads [sram_pin_leads]
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_*"] {
+    set macro_name [get_full_name $macro]
+    set short {}
+    set good  {}
+    foreach pin [dict keys $leads] {
+        if {![string match $macro_name/* $pin]} continue
+        set lead [dict get $leads $pin]
+        if {$lead < $sram_lead_floor} {
+            lappend short $pin
+        } elseif {$lead >= [lindex $sram_move_window 0] && $lead <= [lindex $sram_move_window 1]} {
+            lappend good [list $lead $pin]
+        }
+    }
+    if {![llength $short]} continue
+    set moved 0
+    foreach item [lsort -real -decreasing -index 0 $good] {
+        set target [[iterm_of [lindex $item 1]] getNet]
+        if {[net_loads $target] + [llength $short] > 8} continue
+        set old_nets {}
+        foreach pin $short {
+            set iterm [iterm_of $pin]
+            lappend old_nets [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $target
+        }
+        estimate_parasitics -placement
+        set after [sram_pin_leads]
+        set fits 1
+        foreach iterm [$target getITerms] {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {![dict exists $after $name]} continue
+            set lead [dict get $after $name]
+            if {$lead < [lindex $sram_move_window 0] || $lead > [lindex $sram_move_window 1]} { set fits 0 }
+        }
+        if {!$fits} {
+            foreach pin $short old $old_nets {
+                set iterm [iterm_of $pin]
+                $iterm disconnect
+                $iterm connect $old
+            }
+            estimate_parasitics -placement
+            continue
+        }
+        foreach pin $short old $old_nets {
+            lappend sram_moves [list $pin [$old getName] [$target getName] [dict get $leads $pin] [dict get $after $pin]]
+        }
+        # Tree buffers left without loads go, up the tree.
+        foreach net [lsort -unique $old_nets] {
+            while {$net ne "" && [net_loads $net] == 0} {
+                set driver ""
+                foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+                if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$driver getMaster] getName]]} break
+                set above ""
+                foreach iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set above [$iterm getNet] } }
+                lappend sram_moves [list [$driver getName] removed - - -]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+                set net $above
+            }
+        }
+        set leads $after
+        set moved 1
+        break
+    }
+    if {!$moved} { puts "SRAM clock pins of $macro_name lead by less than $sram_lead_floor ns and no leaf of the macro takes them" }
+}
+estimate_parasitics -placement
+set record [open $reports/cts_sram_leads.txt w]
+puts $record [format "%-44s %-28s %-28s %9s %9s" pin from_net to_net lead_before lead_after]
+foreach move $sram_moves {
+    lassign $move pin from to before after
+    if {$before eq "-"} {
+        puts $record [format "%-44s %-28s" $pin "tree buffer removed"]
+    } else {
+        puts $record [format "%-44s %-28s %-28s %9.3f %9.3f" $pin $from $to $before $after]
+    }
+}
+set final_leads [sram_pin_leads]
+set values [dict values $final_leads]
+puts $record [format "lead over all SRAM clock pins: %.3f to %.3f ns (placement estimate)" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+close $record
+unset_case_analysis [get_ports test_mode]
+set_extraction_rules_file $::platform/rcx_patterns.rules
+estimate_parasitics -placement
+
 repair_design
 repair_timing -setup
 # Hold is repaired to 0.1 ns at both corners, to leave room for the SRAMs' long hold times after extraction.

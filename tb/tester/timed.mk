@@ -215,9 +215,9 @@ tester-crossings: $(TIMED_MODEL)/files.f $(foreach case,$(CROSSING_CASES),$(TIME
 #           port: the report must name it
 #   read    macro 3's read delay raised by its worst read register's slack plus 0.2 ns: the file must fail
 #   race    one scan register's clock delayed so that its scan input's earliest change falls in the middle of its
-#           check window: a row at that register and mismatches on its chain
+#           check window: a row at that register and mismatches on the scan output of its chain, which is read
+#           from the chain table of the layout
 TIMED_RACE      := u_me_input.entry[78]$$_DFFE_PP_
-TIMED_RACE_OUT  := scan_out[0]
 
 tester-timed-bad: $(TIMED_MODEL)/files.f $(TIMED_SIM_SDF)/filled_slow.sdf $(TIMED_SIM_SDF)/filled_fast.sdf
 	@rm -rf $(TIMED_BAD)/faults
@@ -260,6 +260,9 @@ tester-timed-bad: $(TIMED_MODEL)/files.f $(TIMED_SIM_SDF)/filled_slow.sdf $(TIME
 	@set -e; failed=0; \
 	read endpoint pin late limit need cut < $(TIMED_BAD)/faults/period.tsv; \
 	read racer qpin early start end raise < $(TIMED_BAD)/faults/race.tsv; \
+	chain=$$(awk -F'\t' -v name='$(TIMED_RACE)' '!/^#/ { gsub(/\\/, "", $$6) } $$6 == name { print $$1 }' $(TESTER_CHAINS)); \
+	[ -n "$$chain" ] || { echo "tester-timed-bad: $(TIMED_RACE) is on no chain of $(TESTER_CHAINS)"; exit 1; }; \
+	race_out="scan_out[$$chain]"; \
 	if awk -F'\t' -v name="$$endpoint" '$$2 == name && $$4 == "setup" { found = 1 } END { exit !found }' \
 	    $(TIMED_BAD)/faults/period/violations.tsv; then \
 	    echo "bad: period $$cut ns: $$(tail -n 1 $(TIMED_BAD)/faults/period/run.log | cut -c1-160)"; \
@@ -270,11 +273,11 @@ tester-timed-bad: $(TIMED_MODEL)/files.f $(TIMED_SIM_SDF)/filled_slow.sdf $(TIME
 	else echo "tester-timed-bad: macro 3's file passed with its read delay raised"; failed=1; fi; \
 	if awk -F'\t' -v name="$$racer" '$$2 == name && ($$4 == "hold" || $$4 == "setup") { found = 1 } END { exit !found }' \
 	    $(TIMED_BAD)/faults/race/violations.tsv && \
-	    grep '^mismatch: ' $(TIMED_BAD)/faults/race/run.log | grep -q -F ' $(TIMED_RACE_OUT):'; then \
+	    grep '^mismatch: ' $(TIMED_BAD)/faults/race/run.log | grep -q -F " $$race_out:"; then \
 	    echo "bad: race +$$raise ns: $$(grep '^TESTER' $(TIMED_BAD)/faults/race/run.log)"; \
 	    echo "bad: $$(awk -F'\t' -v name="$$racer" '$$2 == name { print $$4 }' $(TIMED_BAD)/faults/race/violations.tsv \
-	        | sort | uniq -c | tr '\n' ' ')row at $$racer and mismatches on $(TIMED_RACE_OUT)"; \
-	else echo "tester-timed-bad: the race at $$racer left no hold row or no mismatch on $(TIMED_RACE_OUT)"; failed=1; fi; \
+	        | sort | uniq -c | tr '\n' ' ')row at $$racer and mismatches on $$race_out"; \
+	else echo "tester-timed-bad: the race at $$racer left no hold row or no mismatch on $$race_out"; failed=1; fi; \
 	if python3 scripts/timed_table.py --runs $(TIMED_BAD)/faults --cases filled_slow --files mbist_macro03 \
 	    --out $(TIMED_BAD)/faults/table.tsv > $(TIMED_BAD)/faults/table.log; then \
 	    echo "tester-timed-bad: the run table passed a missing run"; failed=1; \
