@@ -8,6 +8,7 @@
 # and violation report are turned into tool-neutral tables:
 #   annotation.tsv  key, value
 #   violations.tsv  time, instance, cell, check, reference event, data event, limit, short by (ns)
+#   exempted.tsv    the same with the restart time, for violations in the MBIST restart window
 # The last line of run.log is the verdict, "TIMED NAME PASS" only with the pattern passed, no violation and every
 # SDF entry applied.
 usage="usage: timed_sim.sh FILES.f SDF min|max PATTERNS.vec OUT [TOP ...] [-- +PLUSARG ...]"
@@ -39,11 +40,13 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 
 # ---- Neutral tables -------------------------------------------------------------
-python3 - "$out" "$name" "$status" "$seconds" <<'PARSE'
+python3 - "$out" "$name" "$status" "$seconds" "$(dirname "$(realpath "$0")")/../scripts" <<'PARSE'
+import os
 import re
 import sys
 
 out, name, status, seconds = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
+sys.path.insert(0, sys.argv[5])
 log = open(f"{out}/sim.log").read().splitlines()
 problems = []
 
@@ -125,6 +128,25 @@ if len(counted) != 1:
     problems.append("no violation count in the log")
 elif counted[0] != len(rows):
     problems.append(f"{counted[0]} violations counted, {len(rows)} in the report")
+
+# ---- Restart window -------------------------------------------------------------
+# With TIMED_WINDOWS set, violations at the listed instances within TIMED_WINDOW_NS after a restart probe line are
+# moved to exempted.tsv (scripts/timed_windows.py).
+exempted = []
+if os.environ.get("TIMED_WINDOWS"):
+    from timed_windows import read_windows, restart_times, split
+    try:
+        instances = read_windows(os.environ["TIMED_WINDOWS"])
+        length = float(os.environ["TIMED_WINDOW_NS"])
+    except (OSError, KeyError, ValueError) as error:
+        instances = None
+        problems.append(f"restart window not read: {error}")
+    if instances is not None:
+        rows, exempted = split(rows, instances, restart_times(log), length)
+with open(f"{out}/exempted.tsv", "w") as table:
+    table.write("time\tinstance\tcell\tcheck\treference\tevent\tlimit\tshort_by\trestart\n")
+    for row in exempted:
+        table.write("\t".join(row) + "\n")
 with open(f"{out}/violations.tsv", "w") as table:
     table.write("time\tinstance\tcell\tcheck\treference\tevent\tlimit\tshort_by\n")
     for row in rows:
@@ -145,7 +167,8 @@ with open(f"{out}/run.log", "w") as result:
     for line in tester:
         result.write(line + "\n")
     result.write(f"run time {seconds} s\n")
-    result.write(f"TIMED {name} " + ("PASS" if not problems else "FAIL " + "; ".join(problems)) + "\n")
+    note = f" ({len(exempted)} in the restart window)" if exempted and not problems else ""
+    result.write(f"TIMED {name} " + ("PASS" + note if not problems else "FAIL " + "; ".join(problems)) + "\n")
 PARSE
 tail -n 1 "$out/run.log"
 grep -q "^TIMED $name PASS" "$out/run.log"
