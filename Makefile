@@ -502,6 +502,7 @@ own-checks: $(call built,$(FLOW_DIR)/final.gds)
 	$(MAKE) --no-print-directory tester-crossings || failed=1; \
 	$(MAKE) --no-print-directory tester-timed-bad || failed=1; \
 	$(MAKE) --no-print-directory tester-async-bad || failed=1; \
+	$(MAKE) --no-print-directory tester-windows-bad || failed=1; \
 	$(MAKE) --no-print-directory tester-margins || failed=1; \
 	$(MAKE) --no-print-directory tester-margins-bad || failed=1; \
 	$(MAKE) --no-print-directory check-lef check-timing-model || failed=1; \

@@ -898,6 +898,23 @@ synchroniser must have a false hold path and a bound, and the port behind a
 reset synchroniser the same, or the list fails. The list is tabled in
 section 14.7.
 
+The MBIST restart (u_mbist.restart_q) asserts the core reset at a clk edge.
+The reset reaches the registers it clears over about 3.5 ns at the slow
+corner, and the logic behind their outputs settles up to a period later,
+so those outputs change at any phase of clk. A check that fires on a
+register held in reset has no effect, and a clock gate whose registers are
+all held in reset or have no reset can pass a short pulse without changing
+any state that survives the reset. scripts/restart_window.py lists, from the
+netlist, every register whose reset pin the restart reaches and every clock
+gate on clk whose enable it reaches and whose registers are all of those two
+kinds (436 registers and 81 gates on the current layout). A probe in each
+run prints the time of each restart, and a violation at a listed instance
+within two core periods (16.834 ns) after it is moved to the run's
+exempted.tsv and noted in its verdict. Every other violation stands,
+including those at the MBIST engine, the TAP, the APB counters and the
+SRAMs, and the march, which starts several cycles after the restart, lies
+outside the window.
+
 14.4 Annotation check
 ---------------------
 
@@ -986,17 +1003,20 @@ without a verdict line or a line it cannot read.
    tester-timed-bad,      slow, mbist_macro03, the core period 0.1 ns below the     a setup row at that input
    period                 need of the worst toggling input of a register or of
                           PF3's BIST port (its latest change after the edge
-                          before, in a probed run, plus its setup limit)
+                          before, in a probed run, plus its setup limit),
+                          changes in the restart window left out
    tester-timed-bad,      slow, mbist_macro03, PF3's read delay raised by its       mbist_macro03 fails
    read                   worst read register's slack plus 0.2 ns
-   tester-timed-bad,      fast, chain_flush, the clock of chain 0's register 100    a row at that register and
-   race                   delayed so that its scan input's earliest change falls    mismatches on scan_out[0]
-                          in the middle of its check window
+   tester-timed-bad,      fast, chain_flush, the clock of u_me_input.entry[78]      a row at that register and
+   race                   delayed so that its scan input's earliest change falls    mismatches on the scan
+                          in the middle of its check window                         output of its chain
    tester-timed-bad,      the run table with a run missing                          the table fails
    table
    tester-annotation-     slow SDF without PF3, and slow SDF without the            the annotation check fails
    bad                    BIST-clock read paths                                     on both
    tester-async-bad       the constraints without the crossings' false hold paths   the list fails
+   tester-windows-bad     a listed gate inside the restart window, the same gate    two of the three violations
+                          after it and an MBIST engine register inside it           kept
    tester-crossings       each early run judged as its late one                     the judge fails
    tester-margins-bad     mbist_macro03 strobed at 27 ns, chain_flush driven at     the margins fail
                           0 ns

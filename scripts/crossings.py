@@ -173,8 +173,8 @@ def judge(args):
         except OSError:
             problems.append(f"{scope} {name}: {log} not found")
             continue
-        verdict = re.search(r"^TIMED \S+ (PASS|FAIL.*)$", text, re.M)
-        if not verdict or verdict.group(1) != "PASS":
+        verdict = re.search(r"^TIMED \S+ (PASS.*|FAIL.*)$", text, re.M)
+        if not verdict or not verdict.group(1).startswith("PASS"):
             problems.append(f"{scope} {name}: run {verdict.group(1) if verdict else 'without verdict'}")
         found = crossing(read_probe(log, args.settle).get(scope, {"data": []}), capture != "clk")
         if not found:

@@ -24,21 +24,28 @@ def reference(instance, pin):
     return f"tester_tb.dut.\\{instance} .{pin}"
 
 
-def arrival_probe(entries, period, out):
+def arrival_probe(entries, period, out, restart=None):
     """entries: (name, clock reference, [(pin, data reference, condition or "")]).
 
     The latest change counts from one period before each edge, so that a gated register, whose own last edge may
     lie many cycles back, is measured from the edge that launched its data. A conditional check counts only at
-    edges where its condition holds.
+    edges where its condition holds. restart: (restart register output, instances, window in ns); changes at those
+    instances within the window after the restart rises are not counted, as the timed runs leave them aside.
     """
     out.write("  // ---- Arrival ----\n")
+    listed = set()
+    if restart:
+        output, listed, window = restart
+        out.write(f"  realtime restart_at = -1.0e9;\n"
+                  f"  always @(posedge {output}) restart_at = $realtime;\n")
     for index, (name, clock, pins) in enumerate(entries):
         out.write(f"  realtime edge_{index} = -1.0;\n")
+        guard = f" && $realtime - restart_at > {window:.4f}" if name in listed else ""
         for number, (pin, data, _) in enumerate(pins):
             key = f"{index}_{number}"
             out.write(f"  realtime change_{key} = -1.0, late_{key} = -1.0, early_{key} = 1.0e9;\n"
                       f"  bit seen_{key};\n"
-                      f"  always @({data}) begin\n"
+                      f"  always @({data}) if (1'b1{guard}) begin\n"
                       f"    if (edge_{index} >= 0.0 && !seen_{key} && $realtime - edge_{index} < early_{key})\n"
                       f"      early_{key} = $realtime - edge_{index};\n"
                       f"    seen_{key} = 1'b1;\n"
@@ -113,6 +120,8 @@ def main():
     parser.add_argument("--only", nargs="*", default=[], help="watch these registers alone")
     parser.add_argument("--srams", nargs="*", default=[], help="also watch these SRAMs' BIST-port inputs")
     parser.add_argument("--crossings", metavar="EXEMPTIONS", help="synchronisers of this exemption list")
+    parser.add_argument("--restart", nargs=3, metavar=("REGISTER", "LIST", "WINDOW"),
+                        help="restart register, its list (scripts/restart_window.py) and window (ns)")
     args = parser.parse_args()
 
     cells, drivers, ports = read_netlist(args.netlist)
@@ -137,7 +146,15 @@ def main():
                     sys.exit(f"timed_probe: no SRAM {name}")
                 for clock, pins in sram_pins(name, cells[name][0]):
                     entries.append((name, reference(name, clock), pins))
-            arrival_probe(entries, args.period, out)
+            restart = None
+            if args.restart:
+                register, path, window = args.restart
+                found = [name for name in cells if __import__("fnmatch").fnmatchcase(name, register)]
+                if len(found) != 1:
+                    sys.exit(f"timed_probe: {len(found)} registers match {register}, expected one")
+                listed = {line.split("\t")[0] for line in open(path) if line.strip() and not line.startswith("#")}
+                restart = (reference(found[0], "Q"), listed, float(window))
+            arrival_probe(entries, args.period, out, restart)
             print(f"timed_probe: {len(names)} registers on {args.arrival}, {len(args.srams)} SRAMs")
         if args.crossings:
             scopes = []

@@ -32,7 +32,7 @@ def main():
                 text = open(path).read()
             except OSError:
                 text = ""
-            verdict = re.search(rf"^TIMED {re.escape(name)} (PASS|FAIL.*)$", text, re.M)
+            verdict = re.search(rf"^TIMED {re.escape(name)} (PASS.*|FAIL.*)$", text, re.M)
             seconds = re.search(r"^run time (\d+) s$", text, re.M)
             tester = re.search(rf"^TESTER {re.escape(name)} \S+ (.*)$", text, re.M)
             try:

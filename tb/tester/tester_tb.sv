@@ -72,6 +72,11 @@ module tester_tb;
     .test_mode     (driven[1])
   );
 
+  // Restart probe of the timed runs, generated from the netlist
+`ifdef RESTART_PROBE
+  restart_probe u_restart_probe ();
+`endif
+
   // --------------------------------------------------------------------------
   // Pin names
   // --------------------------------------------------------------------------

@@ -20,11 +20,14 @@ TIMED_STDCELL  := $(TIMED_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 TIMED_SRAMS    := $(TIMED_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                   $(TIMED_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 TIMED_SDC      := constraints/crossings.sdc constraints/ports.sdc constraints/flow.sdc
-TIMED_RUN      := tools/timed_sim.sh
+TIMED_RESTART  := u_mbist.restart_q$$*
+TIMED_WINDOW   := 16.834
+TIMED_WINDOWS  := $(TIMED_DIR)/restart_window.tsv
+TIMED_RUN      := TIMED_WINDOWS=$(abspath $(TIMED_WINDOWS)) TIMED_WINDOW_NS=$(TIMED_WINDOW) tools/timed_sim.sh
 SDF_RUN        := timeout 1800 openroad -exit -no_splash -threads 3
 
 .PHONY: tester-sdf tester-timed tester-timed-runs tester-annotation tester-annotation-bad tester-crossings \
-        tester-timed-bad tester-async-bad
+        tester-timed-bad tester-async-bad tester-windows-bad
 
 # ---- Delay files --------------------------------------------------------------
 # One STA session a corner and parasitics state, four side by side. The writer's date is cleared, so that two runs
@@ -80,8 +83,14 @@ $(TIMED_SIM_SDF)/%.sdf: $(TIMED_SDF)/SHA256SUMS $(TIMED_DIR)/exemptions.tsv scri
 
 # ---- Models -------------------------------------------------------------------
 # The kit's cell and SRAM models with their specify blocks, read in place
-$(TIMED_MODEL)/files.f: $(TESTER_NETLIST) $(TIMED_DIR)/exemptions.tsv tb/tester/tester_tb.sv scripts/timed_probe.py
+# The MBIST restart asserts the core reset at a clk edge, and the registers it clears change at any phase of clk for
+# about a period after it. The runs leave aside violations at those registers, and at clock gates that clock only
+# them or registers without reset, for two core periods after each restart (test description, section 14.3).
+$(TIMED_MODEL)/files.f: $(TESTER_NETLIST) $(TIMED_DIR)/exemptions.tsv tb/tester/tester_tb.sv scripts/timed_probe.py \
+        scripts/restart_window.py
 	@mkdir -p $(@D)
+	python3 scripts/restart_window.py --netlist $(TESTER_NETLIST) --restart '$(TIMED_RESTART)' --out $(TIMED_WINDOWS) \
+	    --probe $(@D)/restart_probe.sv
 	@{ echo '`timescale 1ns / 1ps'; cat $(TESTER_NETLIST); } > $(@D)/netlist.v
 	@{ echo '`timescale 1ns / 1ps'; \
 	   for model in $(TIMED_SRAMS) $(dir $(firstword $(TIMED_SRAMS)))RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -90,11 +99,13 @@ $(TIMED_MODEL)/files.f: $(TESTER_NETLIST) $(TIMED_DIR)/exemptions.tsv tb/tester/
 	   done; } > $(@D)/sram.v
 	python3 scripts/timed_probe.py --netlist $(TESTER_NETLIST) --out $(@D)/crossing_probe.sv \
 	    --crossings $(TIMED_DIR)/exemptions.tsv
-	@{ echo "+incdir+$(TIMED_KIT)/sg13g2_sram/verilog"; \
+	@{ echo "+define+RESTART_PROBE"; \
+	   echo "+incdir+$(TIMED_KIT)/sg13g2_sram/verilog"; \
 	   echo "$(dir $(TIMED_STDCELL))sg13g2_udp.v"; \
 	   echo "$(TIMED_STDCELL)"; \
 	   echo "$(abspath $(@D))/sram.v"; \
 	   echo "$(abspath $(@D))/netlist.v"; \
+	   echo "$(abspath $(@D))/restart_probe.sv"; \
 	   echo "$(abspath tb/tester/tester_tb.sv)"; } > $@.part
 	@{ cat $@.part; echo "$(abspath $(@D))/crossing_probe.sv"; } > $(@D)/files_crossing.f
 	@mv $@.part $@
@@ -223,7 +234,7 @@ tester-timed-bad: $(TIMED_MODEL)/files.f $(TIMED_SIM_SDF)/filled_slow.sdf $(TIME
 	@rm -rf $(TIMED_BAD)/faults
 	@mkdir -p $(TIMED_BAD)/faults
 	python3 scripts/timed_probe.py --netlist $(TESTER_NETLIST) --out $(TIMED_BAD)/faults/clk_probe.sv --arrival clk \
-	    --srams u_pf_rmw_3.u_ram.u_macro
+	    --srams u_pf_rmw_3.u_ram.u_macro --restart '$(TIMED_RESTART)' $(TIMED_WINDOWS) $(TIMED_WINDOW)
 	python3 scripts/timed_probe.py --netlist $(TESTER_NETLIST) --out $(TIMED_BAD)/faults/race_probe.sv --arrival clk \
 	    --pins SCD --period 50 --only '$(TIMED_RACE)'
 	@{ cat $(TIMED_MODEL)/files.f; echo $(abspath $(TIMED_BAD))/faults/clk_probe.sv; } > $(TIMED_BAD)/faults/clk.f
@@ -284,6 +295,20 @@ tester-timed-bad: $(TIMED_MODEL)/files.f $(TIMED_SIM_SDF)/filled_slow.sdf $(TIME
 	else echo "bad: $$(tail -n 1 $(TIMED_BAD)/faults/table.log)"; fi; \
 	[ $$failed -eq 0 ] && echo "tester-timed-bad: the three timing faults failed as they must"; \
 	exit $$failed
+
+# ---- Restart window --------------------------------------------------------------
+# Three violations after one restart: a listed gate inside the window, the same gate after it, and an MBIST engine
+# register inside it. Only the first may be left aside.
+tester-windows-bad:
+	@if python3 scripts/timed_windows.py --violations tests/timed/restart_violations.tsv \
+	    --windows tests/timed/restart_windows.tsv --log tests/timed/restart_run.log --length $(TIMED_WINDOW) \
+	    > $(TIMED_DIR)/windows_bad.log 2>&1; then \
+	    cat $(TIMED_DIR)/windows_bad.log; echo "tester-windows-bad: the window left every violation aside"; exit 1; \
+	fi
+	@grep -qx 'TIMED_WINDOWS FAIL 2 kept, 1 exempted' $(TIMED_DIR)/windows_bad.log || \
+	    { cat $(TIMED_DIR)/windows_bad.log; echo "tester-windows-bad: the window judged another split"; exit 1; }
+	@sed 's/^/bad: /' $(TIMED_DIR)/windows_bad.log
+	@echo "tester-windows-bad: the window kept the two violations outside it"
 
 # ---- Document tables ----------------------------------------------------------
 # The tables of the test description's timed simulation section, from the last runs (generated files, committed).
