@@ -372,6 +372,62 @@ presetn term from the APB size gate survives in the project simulator, which
 starts from unknown values and sees a falling reset edge, and is killed only
 by the two-state bench of the sign-off command, so it is not an own mutant.
 
+4.4 Mutant 21
+-------------
+
+The sign-off runs of release 2.1 (signoff-5 and release-8) left one of the
+30 mutants uncaught, number 21: the reset of run_width removed from the
+period registers of vote_array (line 173). run_width holds W of the period
+that the vote array took last. The mutant keeps that width through a core
+reset, and in sign-off's runs it starts at all ones, where the design holds
+0 until the first period is taken.
+
+The reset value cannot be seen at the ports. The period registers are
+clocked only when a period offer is taken (or while scan_en is high), and
+after rst_n or an MBIST restart the sequencer is in IDLE with period_done
+low, so the edge that leaves IDLE also loads the new width. The reads of
+run_width are listed below, and each of them falls after that load.
+
+.. table:: Reads of run_width and row_width
+
+   ====================  ==============================  ==========================================
+   Reader                Read                            Active
+   ====================  ==============================  ==========================================
+   vote_array            column == run_width - 1         state RUN
+   vote_window           width register of each pass     run_start (state START)
+   output_stage          row_width into a queue entry    row_push (period_done), and every clock
+                                                         while scan_en is high
+   ====================  ==============================  ==========================================
+
+A queue entry is used only while it is in the queue, and it enters the queue
+only by a push. An entry that scan_en loads with a stale width in or after
+a reset has its last flag clear and is rewritten by the next push before it
+is read. This agrees with the specification (section 11.2): after rst_n the
+field in progress is lost and not sent, and the next field starts at R = 0
+with periods taken afresh, so no reset value of run_width is specified that
+a test could observe. No bench run can catch the mutant, and none was added.
+A copy of the RTL without the reset line passed all twelve runs, started
+from all ones as sign-off starts them and from zeros.
+
+``make formal-vote-width`` proves the mutant equal at the ports instead.
+The vote array is held once, beside a copy of run_width on the same gated
+clock and data without a reset, which is the mutant's register, and its rows
+feed two output stages, one on each width. From a start of zeros, with every
+input free (rst_n and scan_en included), k-induction of depth 8 shows that
+the two widths are equal whenever the sequencer is out of IDLE, which covers
+the first two reads above, and that the two output stages give equal outputs
+in every cycle. The induction rests on lemmas that the same run proves: while
+the widths differ no row has been pushed since the reset and row_push and
+row_last are low, and the two output stages hold equal registers except for
+the widths of entries outside the queue. ``make formal-vote-width-bad``
+also asks for equal widths in IDLE after the reset, in functional mode, and
+fails as it must: a period of width 128 is taken at the edge where rst_n
+falls, and after the release run_width reads 0 while the copy holds 128.
+
+The proof names registers of output_stage and must follow changes to it.
+Sign-off's own proof of the whole block does not decide the mutant within
+its time, so it is still listed there as a survivor.
+
 5. Runs of record
 =================
 
@@ -407,6 +463,10 @@ The figures in this document come from the runs below.
    2.0                                     fails as it must
    make formal-tap, formal-tap-bad,        proofs pass, bad twins fail as they must
    formal-mbist, formal-mbist-bad
+   make formal-vote-width,                 the proof passes by k-induction in 2 s, and the bad twin fails
+   formal-vote-width-bad                   at step 2 as it must
+   bench, twelve runs, on a copy of the    all twelve pass from all ones (+verilator+rand+reset+1) and
+   RTL without run_width's reset           from zeros, as they do on rtl/
    make bench-seeds, bench-seeds-bad,      signatures as in section 3
    bench-seeds-sim
    ======================================  ==================================================================
@@ -415,4 +475,4 @@ Sign-off's gate-level runs of the bench (gatesim, every run on the
 synthesis netlist and the routed netlist) passed 22 of 22 items on both
 benches, on the layout of run signoff-2. Run release-1 repeats the sign-off
 checks of this document on its own build, and CI runs the seed check, the
-two proofs, and own-mutants with its bad twin on every landing.
+three proofs, and own-mutants with its bad twin on every landing.

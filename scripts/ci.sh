@@ -17,6 +17,8 @@ steps=(
     formal-tap-bad
     formal-mbist
     formal-mbist-bad
+    formal-vote-width
+    formal-vote-width-bad
     ci-flow
     scan-sim
     scan-sim-bad

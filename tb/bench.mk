@@ -89,7 +89,7 @@ bench-seeds-sim:
 FORMAL_DIR     := build/formal
 FORMAL_LIBERTY := $(BENCH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: formal-tap formal-tap-bad formal-mbist formal-mbist-bad
+.PHONY: formal-tap formal-tap-bad formal-mbist formal-mbist-bad formal-vote-width formal-vote-width-bad
 
 # ---- TAP next state ------------------------------------------------------------
 # The mutated compare is the one that Yosys lists for the UPDATE_DR item, so
@@ -145,3 +145,22 @@ formal-mbist-bad:
 	@grep -q 'DONE (FAIL' $(FORMAL_DIR)/mbist_port_bad.log || \
 	    { echo "formal-mbist-bad: the proof did not fail"; exit 1; }
 	@echo "formal-mbist-bad: the proof failed as it must"
+
+# ---- Vote array run_width ------------------------------------------------------
+formal-vote-width:
+	@mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/vote_width_proof formal/vote_width.sby proof > $(FORMAL_DIR)/vote_width.log 2>&1 \
+	    || { tail -n 20 $(FORMAL_DIR)/vote_width.log; exit 1; }
+	@grep -q 'DONE (PASS' $(FORMAL_DIR)/vote_width.log || { echo "formal-vote-width: no PASS"; exit 1; }
+	@grep 'DONE' $(FORMAL_DIR)/vote_width.log
+
+# The copy also held equal to run_width in IDLE after a reset, which must fail
+formal-vote-width-bad:
+	@mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/vote_width_bad formal/vote_width.sby bad > $(FORMAL_DIR)/vote_width_bad.log 2>&1 \
+	    || { tail -n 20 $(FORMAL_DIR)/vote_width_bad.log; exit 1; }
+	@grep -q 'DONE (FAIL' $(FORMAL_DIR)/vote_width_bad.log || \
+	    { echo "formal-vote-width-bad: the proof did not fail"; exit 1; }
+	@grep -q 'failed assertion vote_width.idle_read' $(FORMAL_DIR)/vote_width_bad.log || \
+	    { echo "formal-vote-width-bad: the proof failed for another reason"; exit 1; }
+	@echo "formal-vote-width-bad: the proof failed as it must"
