@@ -222,15 +222,21 @@ $(BASE_FLOW)/filled.odb: $(BASE_FLOW)/route.odb FORCE
 
 # ---- ECO ----------------------------------------------------------------------
 # Repair sees only estimated wires, and the flow constraints leave the resets without hold checks. The filled layout
-# is extracted as sign-off extracts it, its functional setup repaired, and its tck and pclk insertion trimmed to
-# release 1.4's. That layout is extracted again, each
+# gets its metal fill on a copy, is extracted as sign-off extracts it with that fill grounded, its functional setup
+# repaired, and its tck and pclk insertion trimmed to release 1.4's. That layout is extracted again, each
 # mode's hold, removal, slew and capacitance misses are listed, and each gets a delay cell or a buffer.
 eco: $(BASE_FLOW)/eco.odb
 
 $(BASE_FLOW)/eco_setup.odb: $(BASE_FLOW)/filled.odb FORCE
-	$(call stage,eco_setup,$<.sha256 flow/extract.tcl flow/eco_setup.tcl $(ROUTE_FILES),\
-	    FLOW_DEF=$(BASE_FLOW)/filled.def FLOW_SPEF=$(BASE_FLOW)/filled $(OPENROAD) flow/extract.tcl || exit 1; \
-	    FLOW_DEF=$(BASE_FLOW)/eco_setup.def FLOW_SPEF=$(BASE_FLOW)/filled $(call STAGE_ENV,$<) $(PNR_RUN) \
+	$(call stage,eco_setup,$<.sha256 flow/extract.tcl flow/metal_fill.tcl flow/fill_rules.json flow/fill_rules_rows.json \
+	        scripts/fill_ground.tcl flow/eco_setup.tcl $(ROUTE_FILES),\
+	    mkdir -p $(REPORTS)/eco_fill; \
+	    FLOW_INPUT=$< FLOW_OUTPUT=$(BASE_FLOW)/eco_fill.odb FLOW_DEF=$(BASE_FLOW)/eco_fill.def \
+	        FLOW_REPORTS=$(REPORTS)/eco_fill $(PNR_RUN) flow/metal_fill.tcl || exit 1; \
+	    FILL_DEF=$(BASE_FLOW)/eco_fill.def FILL_GROUNDED=$(BASE_FLOW)/eco_fill_grounded.def \
+	        FILL_SHAPES=$(REPORTS)/eco_fill/fill_shapes.tsv $(EXTRACT_RUN) scripts/fill_ground.tcl || exit 1; \
+	    FLOW_DEF=$(BASE_FLOW)/eco_fill_grounded.def FLOW_SPEF=$(BASE_FLOW)/eco_fill $(OPENROAD) flow/extract.tcl || exit 1; \
+	    FLOW_DEF=$(BASE_FLOW)/eco_setup.def FLOW_SPEF=$(BASE_FLOW)/eco_fill $(call STAGE_ENV,$<) $(PNR_RUN) \
 	        flow/eco_setup.tcl)
 	@cat $(REPORTS)/eco_setup.txt
 

@@ -12,7 +12,9 @@ set_propagated_clock [all_clocks]
 
 # Setup is repaired at global route on estimated wires, and some long nets to the macros' data pins come out
 # slower once routed. The functional mode is repaired again on the sign-off extraction, with a margin, at the slow
-# corner alone as sign-off times it. The other modes share its paths or run on the slower tck.
+# corner alone as sign-off times it. The other modes share its paths or run on the slower tck. That extraction
+# holds the metal fill, drawn on a copy of this layout and grounded as the fill timing check takes it, because
+# fill added 0.56 ns to one path of long nets with weak drivers that met setup without it.
 set setup_margin 0.25
 
 remove_fillers

@@ -170,4 +170,4 @@ puts $channel "removed at the outline and keep-outs: $removed"
 puts $channel "removed beside and over $clock_nets clock nets: $clock_removed"
 close $channel
 
-write_stage
+write_stage [expr {[info exists ::env(FLOW_DEF)] ? $::env(FLOW_DEF) : ""}]
