@@ -33,3 +33,4 @@ density-3,4108d3e,sign-off DRC (density configuration),,,,,0,,,signoff --only dr
 release-7,b3ff6bf,sign-off (release),+0.255,0.000,+0.028,0,0,725081,56.1,make gds views tester-patterns then make signoff --release on a clean checkout with an empty build: SIGNOFF FAIL on power_mw 34.65 (goal 34.4) alone; 31 checks pass; rebuilt 23 of 23; faults 11 of 11; record 16 of 16; own checks: 64 of 64 timed runs; fails: tester-crossings (6 slow filled runs), tester-timed-bad (cut period), check-dropin (26 arcs), fill-timing (SRAM lead 0.263 ns); macro power check failed on a make variable clash and passed after ef3f3a9 on the same build; 2661 s
 signoff-5,f912689,sign-off (record),+0.276,0.000,+0.001,0,0,711678,,make signoff SIGNOFF_FLAGS=--record on the main build (release 2.1 layout): 30 checks pass; power_mw 33.04 (goal 34.4 met); faults fail on two clean copies (decap droop on release-1 power groups, mended in 2cd574d; clock report at the tree stage, open); own checks fail: check-dropin (92 out_data arcs, pclk tree spread), tester-timed-bad (race case), decap-report
 release-8,2cd574d,sign-off (release),+0.276,0.000,+0.001,0,0,711678,56,make gds views tester-patterns then make signoff --release on a clean clone with an empty build: SIGNOFF FAIL on faults (clock_sram_on_root: clean copy fails the clock report at the tree stage) alone; 31 checks pass; goals met (33.04 mW); rebuilt 23 of 23; record 16 of 16; own checks fail: check-dropin (96 arcs), tester-timed-bad (race case); 25 min
+signoff-6,9c3cc5b,sign-off (record),+0.274,0.000,+0.003,0,0,710817,,make signoff SIGNOFF_FLAGS=--record on a clean clone (tree-stage SRAM pin move): 29 checks pass; faults pass every planted fault (pending row removed in 00be8d9); rebuilt fails on the views and patterns of the previous layout (renewed in 00be8d9); own checks fail: timed runs 50 of 64 (MBIST restart, fixed in d8819a0), fill timing 47 of 50 (setup with fill -0.003 ns, fixed in 2d05d27), check-dropin (100 arcs); a release run on 338b220 was stopped after rebuilt 23 of 23
