@@ -959,7 +959,7 @@ sign-off analysis through its per-macro power input, because the analysis
 alone weights each SRAM state by the product of the enable duties and books
 the PF banks at a fraction of their energy (design review W1). Release 1.4
 drew 38.17 mW counted (27.98 mW as booked), release 2.0 34.65 mW (run
-signoff-4) and release 2.1 draws 33.04 mW (run signoff-5), against the goal
+signoff-4) and release 2.1 draws 33.03 mW (run signoff-7), against the goal
 of at most 34.4 mW.
 
 17. Timing budgets
@@ -1121,8 +1121,8 @@ counted.
 The decap requirement of section 19.3 is kept as derived from run
 release-1. The decap report judges the droop at the power groups of the
 release's own record run (doc/generated/power_groups.tsv). For release 2.1
-that is run signoff-5, where the clock network draws 5.59 mW (39.2 pC) and
-the vote array flip-flops 3.87 mW (27.2 pC), so the clock droop is 31.4 mV.
+that is run signoff-7, where the clock network draws 5.54 mW (38.9 pC) and
+the vote array flip-flops 3.88 mW (27.2 pC), so the clock droop is 31.1 mV.
 
 19.2 Droop allowance
 --------------------

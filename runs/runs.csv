@@ -36,3 +36,4 @@ release-8,2cd574d,sign-off (release),+0.276,0.000,+0.001,0,0,711678,56,make gds 
 signoff-6,9c3cc5b,sign-off (record),+0.274,0.000,+0.003,0,0,710817,,make signoff SIGNOFF_FLAGS=--record on a clean clone (tree-stage SRAM pin move): 29 checks pass; faults pass every planted fault (pending row removed in 00be8d9); rebuilt fails on the views and patterns of the previous layout (renewed in 00be8d9); own checks fail: timed runs 50 of 64 (MBIST restart, fixed in d8819a0), fill timing 47 of 50 (setup with fill -0.003 ns, fixed in 2d05d27), check-dropin (100 arcs); a release run on 338b220 was stopped after rebuilt 23 of 23
 signoff-7,2d05d27,sign-off (record),+0.275,0.000,+0.003,0,0,710870,56,make gds views tester-patterns then make signoff SIGNOFF_FLAGS=--record on a clean clone (fill-aware ECO setup repair): 30 checks pass; faults 6 of 6; rebuilt fails on the views of the previous layout (renewed in 858dd6d); power_mw 33.03; own checks: 64 of 64 timed runs (14 with violations in the restart window), fill timing 50 of 50; fails: check-dropin (100 arcs); 45 min
 density-4,2d05d27,sign-off DRC (density configuration),,,,,0,,,signoff --only drc under signoff/myrtle_vfi_density.toml on the release 2.1 GDS (419f0208) in the main build: main and extra rules clean; density: TM2.c only (open by its pending row); 1888 s
+release-10,858dd6d,sign-off (release),+0.275,0.000,+0.003,0,0,710870,56,make gds views tester-patterns then make signoff --release on a clean clone with an empty build: SIGNOFF PASS (32 checks; rebuilt 23 of 23; faults 11 of 11; record 16 of 16); layout equal to run signoff-7 (GDS 419f0208); own checks: 64 of 64 timed runs, fill timing 50 of 50; fails: check-dropin (100 arcs); 27 min
