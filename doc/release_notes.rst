@@ -132,14 +132,9 @@ Timing models against release 1.4
    92 out_data clock-to-output arcs are 0.12 to 0.34 ns later, out_valid's
    0.11 ns later, and the pclk tree spreads 0.23 ns later and 0.19 ns
    earlier than release 1.4's; the drop-in check fails on them. The output
-   port registers stand 110 to 320 um from their ports and behind the word
-   clock gate of release 2.0. Three ways were tried on the routed layout and
-   none was kept: moving each port buffer beside its register left long
-   port wires that the timing model leaves out (its check failed by
-   0.13 ns), holding the registers beside the ports left the arcs 0.10 to
-   0.25 ns late, because the gate's branch of the tree itself comes late,
-   and missed setup by 0.04 ns, and a repeater beside each register
-   gains at most 0.14 ns.
+   port registers stand 110 to 320 um from their ports, behind the word
+   clock gate of release 2.0, and the ways tried to bring the arcs back are
+   in run record signoff-7.
 
 Restart window of the timed runs
    Violations at the 436 registers that the MBIST restart holds in reset,

@@ -70,3 +70,23 @@ The kit's density and extra rules ran on the same GDS as run density-4
 (``signoff run signoff/myrtle_vfi_density.toml --only drc``, 1,888 s in the
 main build): 3 of 4 items passed, and the fourth is TopMetal2's global
 minimum, open under its pending row.
+
+Three ways to bring the out_* arcs back within 0.1 ns of release 1.4's were
+tried on builds beside this run and none was kept. The arcs differ by port
+with each register's place, 110 to 320 um from its port, and the output
+port registers sit behind the word clock gate that release 2.0 added.
+
+.. table:: Attempts on the out_* clock-to-output arcs
+
+   ====================================  ==========================================================
+   Attempt                               Result
+   ====================================  ==========================================================
+   Each port buffer placed beside its    five out_* arcs still off, and the timing model check failed:
+   register and sized towards release    the model leaves out the long wire from the buffer to the
+   1.4's arc, then sized again on the    port (out_data[0] 0.13 ns early in the model)
+   routed extraction
+   The registers held in a 40 um band    arcs still 0.10 to 0.25 ns late, since the gate's branch of
+   along the ports at placement          the tree comes late, and setup missed by 0.04 ns
+   A repeater beside each register,      at most 0.14 ns gained (out_data[1] needs 0.24 ns), on an
+   with the port buffer sized            estimate of every size pair on the release-8 layout
+   ====================================  ==========================================================
