@@ -223,8 +223,10 @@ $(BASE_FLOW)/filled.odb: $(BASE_FLOW)/route.odb FORCE
 # ---- ECO ----------------------------------------------------------------------
 # Repair sees only estimated wires, and the flow constraints leave the resets without hold checks. The filled layout
 # gets its metal fill on a copy, is extracted as sign-off extracts it with that fill grounded, its functional setup
-# repaired, and its tck and pclk insertion trimmed to release 1.4's. That layout is extracted again, each
-# mode's hold, removal, slew and capacitance misses are listed, and each gets a delay cell or a buffer.
+# repaired, its clk, tck and pclk insertion trimmed to release 1.4's, its latest clk registers brought nearer the
+# mean and its output port registers to their target (eco_setup.tcl). The port stage below follows. That layout is
+# extracted again, each mode's hold, removal, slew and capacitance misses are listed, and each gets one to three
+# delay cells or a buffer.
 eco: $(BASE_FLOW)/eco.odb
 
 $(BASE_FLOW)/eco_setup.odb: $(BASE_FLOW)/filled.odb FORCE
@@ -240,13 +242,30 @@ $(BASE_FLOW)/eco_setup.odb: $(BASE_FLOW)/filled.odb FORCE
 	        flow/eco_setup.tcl)
 	@cat $(REPORTS)/eco_setup.txt
 
-$(BASE_FLOW)/eco.odb: $(BASE_FLOW)/eco_setup.odb FORCE
+# On the extraction of that layout, tck gets the delay in front of the APB clock mux that the APB outputs' hold takes
+# in the scan modes (apb_tck.tcl), and the out_* clock-to-output arcs are timed as the timing model takes them: each
+# port whose arcs come out earlier than release 1.4's gets a delay cell in front of its port buffer (port_match.tcl).
+$(BASE_FLOW)/eco_ports.odb: $(BASE_FLOW)/eco_setup.odb FORCE
+	$(call stage,eco_ports,$<.sha256 flow/extract.tcl flow/apb_tck.tcl flow/port_match.tcl scripts/release_arcs.py scripts/check_dropin.py \
+	        scripts/check_timing_model.py $(DROPIN_RELEASE)/$(TOP)_slow.lib $(ROUTE_FILES),\
+	    python3 scripts/release_arcs.py --release $(DROPIN_RELEASE)/$(TOP)_slow.lib --slew $(MODEL_SLEW) --load $(MODEL_LOAD) \
+	        > $(REPORTS)/release_arcs.tsv || exit 1; \
+	    FLOW_DEF=$(BASE_FLOW)/eco_setup.def FLOW_SPEF=$(BASE_FLOW)/eco_setup $(OPENROAD) flow/extract.tcl || exit 1; \
+	    FLOW_INPUT=$< FLOW_OUTPUT=$(BASE_FLOW)/eco_apb.odb FLOW_DEF=$(BASE_FLOW)/eco_apb.def FLOW_REPORTS=$(REPORTS) \
+	        FLOW_SPEF=$(BASE_FLOW)/eco_setup $(PNR_RUN) flow/apb_tck.tcl || exit 1; \
+	    FLOW_INPUT=$(BASE_FLOW)/eco_apb.odb FLOW_OUTPUT=$@ FLOW_DEF=$(BASE_FLOW)/eco_ports.def FLOW_REPORTS=$(REPORTS) \
+	        FLOW_SPEF=$(BASE_FLOW)/eco_setup RELEASE_ARCS=$(REPORTS)/release_arcs.tsv MODEL_SLEW=$(MODEL_SLEW) \
+	        MODEL_LOAD=$(MODEL_LOAD) $(PNR_RUN) flow/port_match.tcl)
+	@cat $(REPORTS)/apb_tck.txt
+	@tail -n 1 $(REPORTS)/port_match.txt
+
+$(BASE_FLOW)/eco.odb: $(BASE_FLOW)/eco_ports.odb FORCE
 	$(call stage,eco,$<.sha256 flow/extract.tcl flow/hold_endpoints.tcl flow/eco.tcl $(ROUTE_FILES),\
 	    rm -f $(REPORTS)/hold_*.tsv $(REPORTS)/setup_*.tsv $(REPORTS)/limits_*.tsv; \
-	    FLOW_DEF=$(BASE_FLOW)/eco_setup.def FLOW_SPEF=$(BASE_FLOW)/eco_setup $(OPENROAD) flow/extract.tcl || exit 1; \
+	    FLOW_DEF=$(BASE_FLOW)/eco_ports.def FLOW_SPEF=$(BASE_FLOW)/eco_ports $(OPENROAD) flow/extract.tcl || exit 1; \
 	    for mode in $(MODES); do \
 	        for corner in fast slow; do \
-	            FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_SPEF=$(BASE_FLOW)/eco_setup $(call STAGE_ENV,$<) $(PNR_RUN) \
+	            FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_SPEF=$(BASE_FLOW)/eco_ports $(call STAGE_ENV,$<) $(PNR_RUN) \
 	                flow/hold_endpoints.tcl || exit 1; \
 	        done; \
 	    done; \
@@ -285,7 +304,7 @@ $(BASE_FLOW)/final.gds: $(BASE_FLOW)/final.odb FORCE
 # The stages above keep their reports and logs in the base layout's folder whatever LAYOUT names.
 BASE_STAGES  := $(NETLIST) $(BASE_FLOW)/placed.png $(BASE_FLOW)/final.gds \
                 $(foreach stage,floorplan scan_swap grid global scan_stitch placed spares cts groute decap route \
-                    filled eco_setup eco metal_fill final,$(BASE_FLOW)/$(stage).odb)
+                    filled eco_setup eco_ports eco metal_fill final,$(BASE_FLOW)/$(stage).odb)
 
 $(BASE_STAGES) timing-modes: REPORTS := $(BASE_REPORTS)
 $(BASE_STAGES) timing-modes: LOGS    := $(BASE_FLOW)/logs
@@ -751,7 +770,7 @@ include tests/power_estimate/estimate.mk
 .PHONY: doc-tables
 
 doc-tables: $(FLOW_DIR)/final.odb
-	python3 scripts/chain_table.py --chains $(SCAN_CHAINS) --def $(FLOW_DIR)/final.def \
+	python3 scripts/chain_table.py --chains $(ROUTED_CHAINS) --def $(FLOW_DIR)/final.def \
 	    --out doc/generated/scan_chains.rst $(if $(DOC_RUN),--run "$(DOC_RUN)")
 	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def --out doc/generated/pins.rst \
 	    $(if $(DOC_RUN),--run "$(DOC_RUN)")

@@ -179,6 +179,143 @@ unset_clock_latency [get_clocks clk]
 unset_clock_latency $me_pins
 unset_clock_latency $sram_pins
 
+# ---- Output port registers beside their pins --------------------------------------
+# The chip times out_* from the clk port through the output port registers, so each arc carries the wire from the
+# register to its port. The placer leaves them where their data comes from, 110 to 320 um inside the block, and
+# that wire cost up to 0.3 ns in the register's own delay. Once the tree is built, each register that drives an
+# out_* port moves beside its pin, two to a row in the pins' order, and the buffers and inverters of the gated
+# branch that clocks only such registers and their word follow them, each to the middle of its loads, the clock
+# gate last. The rest of the tree keeps its shape, which moving the registers before the tree was built did not
+# (its mean came out 0.04 to 0.12 ns later). The places are those of output_register_places (setup.tcl).
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+set out_column [um_to_dbu 17.28]
+set moved {}
+dict for {name place} [output_register_places] {
+    set inst [$block findInst $name]
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+    dict set moved $name 1
+}
+set out_registers [dict keys $moved]
+# Tree cells whose every load has moved follow, from the leaves up
+set followed 0
+while {1} {
+    set next {}
+    foreach name [dict keys $moved] {
+        set inst   [$block findInst $name]
+        set clock  [expr {[[$inst getMaster] isSequential] ? [$inst findITerm CLK] :
+                          [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {GATE SCE} ? $iterm : [continue]} }] 0]}]
+        if {$clock eq "" || [set net [$clock getNet]] eq "NULL"} continue
+        set driver [driver_inst $net]
+        if {$driver eq "" || [dict exists $moved [$driver getName]] || [dict exists $next [$driver getName]]} continue
+        set master [[$driver getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} $master] && ![string match *lgcp* $master]} continue
+        set xs {}
+        set ys {}
+        set all 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {![dict exists $moved [$load getName]]} { set all 0; break }
+            lassign [$load getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {!$all} continue
+        dict set next [$driver getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                                              [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+    if {![dict size $next]} break
+    dict for {name place} $next {
+        set inst [$block findInst $name]
+        lassign $place x y
+        if {[string match *lgcp* [[$inst getMaster] getName]]} { set x [expr {$x - $out_column}] }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set moved $name 1
+        incr followed
+    }
+}
+puts "output port registers: [llength $out_registers] registers moved beside the out_* pins, $followed tree cells and gates followed"
+detailed_placement
+
+# ---- Scan stitches of the moved registers ------------------------------------------
+# The chains were stitched with these registers where the placer left them, so a stitch to or from one of them can
+# now run further than the scan check's 200 um. Such a stitch gets repeaters on the way, evenly spaced, as the scan
+# stitch sets its own. The stitch stage's chain file stays that of the placed layout, and this stage writes the
+# chain file of its own layout and every later one beside it (scan_chains_cts.tsv).
+set hop_limit    200.0
+set chain_file   $reports/scan_chains.tsv
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_2]
+proc member_centre {name} {
+    set box [[$::block findInst $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+set stream [open $chain_file]
+set header {}
+set chain_rows {}
+while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} { lappend header $line; continue }
+    set row [split $line \t]
+    dict lappend chain_rows [lindex $row 0] $row
+}
+close $stream
+set out_set {}
+foreach name $out_registers { dict set out_set $name 1 }
+set added_repeaters 0
+set stream [open $reports/scan_chains_cts.tsv w]
+foreach line $header { puts $stream $line }
+dict for {chain rows} $chain_rows {
+    set result {}
+    set previous ""
+    foreach row $rows {
+        lassign $row - - kind domain edge name
+        if {$previous ne "" && ([dict exists $out_set $previous] || [dict exists $out_set $name])} {
+            lassign [member_centre $previous] x0 y0
+            lassign [member_centre $name] x1 y1
+            set hop [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            set count [expr {int(ceil($hop / $hop_limit)) - 1}]
+            if {$count > 0} {
+                set pin  [dict get {flop SCD lockup D repeater A} $kind]
+                set load [[$block findInst $name] findITerm $pin]
+                set net  [$load getNet]
+                $load disconnect
+                for {set index 1} {$index <= $count} {incr index} {
+                    set repeater_name "scan_out_repeater_${chain}_$added_repeaters"
+                    set repeater [odb::dbInst_create $block $repeater_master $repeater_name]
+                    set x [expr {$x0 + ($x1 - $x0) * $index / ($count + 1.0)}]
+                    set y [expr {$y0 + ($y1 - $y0) * $index / ($count + 1.0)}]
+                    $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                    $repeater setPlacementStatus PLACED
+                    [$repeater findITerm A] connect $net
+                    set net [odb::dbNet_create $block "${repeater_name}_x"]
+                    [$repeater findITerm X] connect $net
+                    lappend result [list $chain - repeater - - $repeater_name [format %.2f $x] [format %.2f $y]]
+                    incr added_repeaters
+                }
+                $load connect $net
+            }
+        }
+        if {[dict exists $out_set $name]} {
+            lassign [member_centre $name] x y
+            set row [lreplace $row 6 7 [format %.2f $x] [format %.2f $y]]
+        }
+        lappend result $row
+        set previous $name
+    }
+    set position 0
+    foreach row $result {
+        puts $stream [join [lreplace $row 1 1 $position] \t]
+        incr position
+    }
+}
+close $stream
+puts "output port registers: $added_repeaters scan repeaters added"
+detailed_placement
+
 # ---- Timing repair on the built tree ------------------------------------------
 # The port budgets count from the tree's mean arrival, so the constraints are read again with the tree in place.
 set ::clock_tree_built 1

@@ -26,15 +26,17 @@ foreach file [glob -nocomplain $reports/setup_*.tsv] {
     close $channel
 }
 
+# Each endpoint keeps its worst slack at each corner.
 set endpoints {}
 foreach file [glob -nocomplain $reports/hold_*.tsv] {
+    if {![regexp {_(slow|fast)\.tsv$} $file -> corner]} { error "$file names no corner" }
     set channel [open $file]
     foreach line [split [read $channel] \n] {
         if {$line eq ""} continue
         lassign [split $line \t] mode pin slack
         if {![dict exists $setup_slacks $pin]} { error "$pin has no setup slack in the $mode mode" }
-        if {[dict exists $endpoints $pin]} { set slack [expr {min($slack, [lindex [dict get $endpoints $pin] 0])}] }
-        dict set endpoints $pin [list $slack [dict get $setup_slacks $pin]]
+        if {[dict exists $endpoints $pin $corner]} { set slack [expr {min($slack, [dict get $endpoints $pin $corner])}] }
+        dict set endpoints $pin $corner $slack
     }
     close $channel
 }
@@ -73,17 +75,32 @@ dict for {pin miss} $limit_pins {
     puts $record [format "%-60s %-11s %-5s %8.4f %8.4f  %s" $pin $kind $corner $value $limit [get_full_name $cell]]
 }
 
-# A delay cell costs about 0.3 ns of setup at the slow corner, so an endpoint that already meets hold and has less
-# setup slack than 0.4 ns keeps its margin short.
-dict for {pin slacks} $endpoints {
-    lassign $slacks slack setup
+# A delay cell gives about 0.18 ns at the slow corner and 0.07 ns at the fast one, and costs about 0.3 ns of setup
+# at the slow corner. An endpoint gets as many as bring each corner's slack to 0.02 ns, three at most and no more
+# than its setup slack pays for, one at least; one that already meets hold and has less setup slack than 0.4 ns
+# keeps its margin short.
+set cell_delay {slow 0.18 fast 0.07}
+dict for {pin corners} $endpoints {
+    set slack [tcl::mathfunc::min {*}[dict values $corners]]
+    set setup [dict get $setup_slacks $pin]
     if {$slack >= 0 && $setup < 0.4} {
         puts $record [format "%-60s %8.4f  kept, setup slack %.4f" $pin $slack $setup]
         continue
     }
-    set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin] \
-        -buffer_name eco_hold -net_name eco_hold]
-    puts $record [format "%-60s %8.4f  %s" $pin $slack [get_full_name $cell]]
+    set count 1
+    dict for {corner value} $corners {
+        set count [expr {max($count, int(ceil((0.02 - $value) / [dict get $cell_delay $corner])))}]
+    }
+    set count [expr {max(1, min($count, 3, int(floor(($setup - 0.1) / 0.3))))}]
+    set cells {}
+    set pin_name $pin
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin_name] \
+            -buffer_name eco_hold -net_name eco_hold]
+        lappend cells [get_full_name $cell]
+        set pin_name [get_full_name $cell]/A
+    }
+    puts $record [format "%-60s %8.4f  %s" $pin $slack [join $cells ,]]
 }
 close $record
 

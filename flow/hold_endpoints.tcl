@@ -21,8 +21,9 @@ read_spef $::env(FLOW_SPEF)_$corner.spef
 # Every register pin whose early check (hold or removal) has less than the ECO margin. Output ports are left to the
 # flow, because a delay cell there costs the port budget in the functional modes, except the APB outputs, which
 # have about 9 ns of setup slack on pclk's 20 ns period. In the scan modes their registers are timed against the tck
-# reference through the pclk tree, which the insertion trim shortens, so an APB output that misses gets its delay
-# cell at the input of its port buffer.
+# reference through the pclk tree, which the insertion trim shortens. The port stage puts that time back in front of
+# the APB clock mux's tck input (apb_tck.tcl), and an APB output that still misses gets its delay cell at the input
+# of its port buffer.
 set margin 0.05
 set record [open $reports/hold_${mode}_$corner.tsv w]
 foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {

@@ -66,6 +66,45 @@ proc write_stage {{def ""}} {
     if {$def ne ""} { write_def $def }
 }
 
+# ---- Output port registers ----------------------------------------------------
+# Where each register that drives an out_* port stands once the clock tree is built (cts.tcl): beside its pin, two
+# to a row in the pins' order, 20 um and one or two columns in from the east edge. Gives each register's name with
+# its lower left corner in database units.
+proc output_register_places {} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDefUnits]
+    set inset  [expr {round(20.0 * $dbu)}]
+    set column [expr {round(17.28 * $dbu)}]
+    set core   [$block getCoreArea]
+    set items  {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || ![string match out_* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq ""} { error "output [$bterm getName] has no driver" }
+            if {[[$driver getMaster] isSequential]} break
+            if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                error "output [$bterm getName] is driven through [$driver getName]"
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        set box [$bterm getBBox]
+        if {[$box xMin] < [$core xMax]} { error "output [$bterm getName] is not on the east edge" }
+        lappend items [list [expr {([$box yMin] + [$box yMax]) / 2}] $driver]
+    }
+    set places {}
+    set index 0
+    foreach item [lsort -integer -index 0 $items] {
+        lassign $item y inst
+        set x [expr {[$core xMax] - $inset - ($index % 2 + 1) * $column}]
+        dict set places [$inst getName] [list $x [expr {$y - [[$inst getMaster] getHeight] / 2}]]
+        incr index
+    }
+    return $places
+}
+
 # ---- Load groups --------------------------------------------------------------
 # Items {x y name} split by recursive bisection along the longer side into groups of at most size.
 proc bisect {items size} {

@@ -7,7 +7,7 @@
 # database.
 
 MACRO_STAGE   ?= final
-MACRO_CHAINS  ?= $(BASE_REPORTS)/scan_chains.tsv
+MACRO_CHAINS  ?= $(ROUTED_CHAINS)
 MACRO_DIR     := $(BUILD_ROOT)/macro_test/$(MACRO_STAGE)
 MACRO_FAULT   := u_pf_rmw_3.u_ram.u_macro:A_ADDR:4:0
 MACRO_NETLIST := $(if $(filter final,$(MACRO_STAGE)),$(FLOW_DIR)/final.v,$(MACRO_DIR)/$(MACRO_STAGE).v)

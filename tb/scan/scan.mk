@@ -4,11 +4,15 @@
 
 # Included by the Makefile after tools/tools.mk. SCAN_STAGE names the layout that
 # is checked and simulated: placed now, routed once the router has run. The chain
-# file is the stitch stage's, which a metal fix keeps.
+# file is the stitch stage's up to the spare cells. The clock tree stage moves the
+# output port registers and adds repeaters to their stitches, and writes the chain
+# file of its layout and every later one, which a metal fix keeps.
 
 SCAN_STAGE    ?= placed
 SCAN_LAYOUT    = $(call stage_dir,$(SCAN_STAGE))/$(SCAN_STAGE)
-SCAN_CHAINS   := $(BASE_REPORTS)/scan_chains.tsv
+STITCH_CHAINS := $(BASE_REPORTS)/scan_chains.tsv
+ROUTED_CHAINS := $(BASE_REPORTS)/scan_chains_cts.tsv
+SCAN_CHAINS    = $(if $(filter placed spares,$(SCAN_STAGE)),$(STITCH_CHAINS),$(ROUTED_CHAINS))
 SCAN_SIM_DIR  := $(BUILD_ROOT)/scan/sim
 SCAN_CASES    := tests/cases/scan
 SCAN_EXCHANGE := 3:100:300

@@ -14,7 +14,7 @@ FAULTS        := tests/faults
 # ---- Scan chain check ---------------------------------------------------------
 # Flip-flops 100 and 300 of chain 0 exchange their scan inputs in the routed DEF
 fault-scan-chain:
-	python3 $(FAULTS)/swap_scan_inputs.py $(FLOW_DIR)/final.def $(SCAN_CHAINS) 0 100 300
+	python3 $(FAULTS)/swap_scan_inputs.py $(FLOW_DIR)/final.def $(ROUTED_CHAINS) 0 100 300
 
 # ---- Scan shift simulation ----------------------------------------------------
 # Stage 400 of chain 2 loses its scan input in the simulated netlist
