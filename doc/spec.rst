@@ -884,18 +884,41 @@ at the slow corner, because the chip balances its own tree against them.
    tck, functional registers   2.724 ns     0.1 ns
    ==========================  ===========  =========
 
+From release 2.2 the timing models are held to release 1.4's as well (the
+drop-in target of release 2.0): at the slow corner, at 0.174 ns input
+transition and 0.020 pF load, the earliest and latest register of each clock
+tree and the clock-to-output arcs of out_data and out_valid must each stay
+within 0.1 ns of release 1.4's model.
+
 The tree builder aims at no mean of its own, and the clock gates of release
 2.0 made its tree deeper and later. The tree is therefore built with a
 relaxed leaf slew aim (load ratio 0.75) and sink clusters of at most 175 um,
-which puts the clk mean close to the figure above, and the ECO setup stage
-trims each clock on the routed layout's extraction: an early tree gets a
-delay chain behind its clock mux or at the root of its own branch, and a late
-tck or pclk tree is sized up or, for pclk, loses buffers whose driver can
-take their loads within the fanout limit of 8. A late clk tree is not
-trimmed, so the clustering must be checked whenever the netlist changes. An
-SRAM clock pin left less than 0.33 ns ahead of the core mean has its own leaf
-buffer moved one stage up the tree. Leaves keep at most eight sinks, the
-Liberty fanout limit that sign-off applies to clock nets.
+which puts the clk mean close to the figure above. Once the tree is built,
+each register that drives an out_* port moves beside its pin, with the gated
+branch that clocks only such registers; moved before the tree was built,
+they put the clk tree 0.04 to 0.12 ns later. The ECO setup stage then trims
+each clock on the routed layout's extraction: an early tree gets a delay
+chain behind its clock mux or at the root of its own branch; a late tck tree
+is sized up; a late pclk tree is sized up or loses buffers and pairs of
+inverters, each move judged by the root mean square of every register's
+distance from the target, with no register taken more than 0.07 ns below
+it, so that no branch moves away from the rest; and of a late clk tree only
+the trunk above its first branch is sized. clk registers more than 0.06 ns
+behind the mean have their own branches sized up, and the output port
+registers are brought to 1.789 ns, 0.05 ns below release 1.4's figure, by a
+delay chain in front of their clock gate or by sizing their own branch, after
+each register's scan load gets a buffer of its own. An SRAM clock pin left
+less than 0.33 ns ahead of the core mean has its own leaf buffer moved one
+stage up the tree. Leaves keep at most eight sinks, the Liberty fanout limit
+that sign-off applies to clock nets.
+
+The port stage that follows times the out_* arcs as the timing model takes
+them and puts a delay cell, or two, in front of the port buffer of each port
+whose arcs come out earlier than release 1.4's, whose own arcs differ by
+0.2 ns from port to port. It also puts back in front of the APB clock mux's
+tck input the time that the pclk trim took off pclk's tree, sized on the
+fast corner's scan-mode hold of the APB outputs, so that those outputs need
+no delay cells of their own, which would lengthen their functional arcs.
 
 15.1 Clock gating of the vote array
 -----------------------------------
@@ -959,8 +982,8 @@ sign-off analysis through its per-macro power input, because the analysis
 alone weights each SRAM state by the product of the enable duties and books
 the PF banks at a fraction of their energy (design review W1). Release 1.4
 drew 38.17 mW counted (27.98 mW as booked), release 2.0 34.65 mW (run
-signoff-4) and release 2.1 draws 33.03 mW (run signoff-7), against the goal
-of at most 34.4 mW.
+signoff-4), release 2.1 33.03 mW (run signoff-7) and release 2.2 draws
+33.10 mW (run signoff-8), against the goal of at most 34.4 mW.
 
 17. Timing budgets
 ==================
@@ -1047,7 +1070,7 @@ one. Within a tile the cells are split by recursive bisection of their area,
 and each group goes to the centre of its part, so that groups stand closer
 where the logic is dense. The minimum of one group in every tile raises the
 count to 49 groups, 980 cells and 16,449 um2, which is 2.5% of the placed
-area (flow build of release 2.1). The count follows the placement: releases
+area (flow builds of releases 2.1 and 2.2). The count follows the placement: releases
 1.1 to 2.0 had 51 groups.
 
 A group takes the free footprint nearest its target that lies whole on rows
@@ -1120,9 +1143,9 @@ counted.
 
 The decap requirement of section 19.3 is kept as derived from run
 release-1. The decap report judges the droop at the power groups of the
-release's own record run (doc/generated/power_groups.tsv). For release 2.1
-that is run signoff-7, where the clock network draws 5.54 mW (38.9 pC) and
-the vote array flip-flops 3.88 mW (27.2 pC), so the clock droop is 31.1 mV.
+release's own record run (doc/generated/power_groups.tsv). For release 2.2
+that is run signoff-8, where the clock network draws 5.67 mW (39.8 pC) and
+the vote array flip-flops 3.88 mW (27.2 pC), so the clock droop is 32.3 mV.
 
 19.2 Droop allowance
 --------------------

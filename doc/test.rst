@@ -73,9 +73,15 @@ clock domains as seldom as it can and is cut where it changes domain or makes
 its longest hops, within a length spread of 1%. The order is written by the
 stitch step to ``scan_chains.tsv`` in the flow's reports, one line for each
 element with its chain, position from scan_in, kind, clock domain, edge,
-instance name and placed centre. ``make tester-patterns`` copies it, with a
-header line, to ``patterns/scan_chains.tsv``, which is the chain order of
-the hand-off.
+instance name and placed centre. The clock tree stage then moves the output
+port registers beside their pins, so a stitch to or from one of them can run
+further than 200 um; it gets repeaters (sg13g2_buf_2) evenly spaced on the
+way, and the stage writes the chain file of its layout and every later one,
+with those repeaters and the registers' new centres, to
+``scan_chains_cts.tsv`` beside the stitch step's. The routed checks read
+that file and the placed layout's check the stitch step's. ``make
+tester-patterns`` copies the routed one, with a header line, to
+``patterns/scan_chains.tsv``, which is the chain order of the hand-off.
 
 The chains of the routed layout are given below. A stage is one rising tck
 edge, and the longest chain sets the number of shift cycles. The order
@@ -206,9 +212,9 @@ them with their inputs tied, never as scan cells. Faults on the spares are
 untestable and are best left out of the fault list.
 
 Release 1.4 took 24 spare gates of four groups into the counters'
-next-state logic (the metal fix eco1). Releases 2.0 and 2.1 are new layouts
+next-state logic (the metal fix eco1). Releases 2.0 to 2.2 are new layouts
 with the saturating counters in their RTL and every spare free again, so
-ATPG must read the routed netlist of release 2.1 with its own chain file
+ATPG must read the routed netlist of release 2.2 with its own chain file
 (patterns/scan_chains.tsv). Patterns of earlier releases must not be reused:
 the chains, their order and the logic differ, and the clock gates of release
 2.0 open under scan_en in shift, so the gated registers shift like the

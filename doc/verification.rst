@@ -375,7 +375,7 @@ by the two-state bench of the sign-off command, so it is not an own mutant.
 4.4 Mutant 21
 -------------
 
-The sign-off runs of release 2.1 (signoff-5 to signoff-7) left one of the
+The sign-off runs of releases 2.1 and 2.2 (signoff-5 to signoff-8) left one of the
 30 mutants uncaught, number 21: the reset of run_width removed from the
 period registers of vote_array (line 173). run_width holds W of the period
 that the vote array took last. The mutant keeps that width through a core

@@ -25,7 +25,9 @@ equal the committed ones.
    SIGNOFF PASS myrtle_vfi: 32 passed; not applicable: frozen, levels
 
 The sign-off command passed every check, the five faults planted only at a
-release among them, so release 2.1 is signed off. Setup is +0.275 ns, hold
+release among them (SIGNOFF PASS). The drop-in check below failed, so
+release 2.1 is not signed off: that takes SIGNOFF PASS and every own check
+passed. Setup is +0.275 ns, hold
 +0.003 ns and the workload 33.03 mW, as in run signoff-7.
 
 Of the project's own checks, the clock report (15 of 15), four-state, scan
