@@ -19,15 +19,15 @@ and the TAP are unchanged. Every mask changes, and the outline, pins and
 supply taps stay those of release 1.4. The workload draws 33.10 mW with
 the SRAM power counted (run signoff-8), under the goal of 34.4 mW.
 
-Record run signoff-8 took commit 2f4a0ba through ``make gds views
+The release is commit 56a7a80. In run release-11 a clean clone of it,
+with an empty build folder, was taken through ``make gds views
 tester-patterns THREADS=8`` and then ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder. The
-sign-off command passed every check but rebuilt, which compared the views
-and patterns of release 2.1 that the next commit renewed from the run, and
-every own check passed, the drop-in check among them, but for the density
-table's TopMetal2 minimum, which is the chip's (section 5). The release
-run of this commit has not been run, so release 2.2 is not yet signed
-off.
+SIGNOFF_FLAGS=--release``, and rebuilt the layout of record run signoff-8
+(commit 2f4a0ba) exactly. The sign-off command passed all 31 checks that
+it ran, every planted fault among them, and its lock check passed on the
+main checkout: SIGNOFF PASS. Every own check passed, the drop-in check
+among them, but for the density table's TopMetal2 minimum, which is the
+chip's (section 5), so release 2.2 is signed off.
 
 Release 2.1 (commit 858dd6d, run release-10) passed the sign-off command
 but failed the drop-in check, so it was not signed off (its release notes,
@@ -114,14 +114,14 @@ these views is stated once, in the integration notes, section 4.
 4. Results
 ==========
 
-.. table:: Results of release 2.2 (run signoff-8)
+.. table:: Results of release 2.2 (runs signoff-8 and release-11)
 
    ===============================  ===================================================================
    Check                            Result
    ===============================  ===================================================================
    Sign-off                         setup +0.297 ns, hold +0.027 ns, IR drop 0.29% at 33.10 mW, DRC and
-                                    LVS clean, goals met, every planted fault caught (6 of 6; the five
-                                    planted only at a release not yet run)
+                                    LVS clean, goals met; in run release-11 every planted fault caught
+                                    (11 of 11) and the views and patterns equal to the rebuilt ones
    Density                          the kit's density and extra rules met but TopMetal2's global
                                     minimum (run density-5)
    Clock report                     15 of 15: insertion means within 0.1 ns of release 1.4's, SRAM

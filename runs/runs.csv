@@ -38,3 +38,5 @@ signoff-7,2d05d27,sign-off (record),+0.275,0.000,+0.003,0,0,710870,56,make gds v
 density-4,2d05d27,sign-off DRC (density configuration),,,,,0,,,signoff --only drc under signoff/myrtle_vfi_density.toml on the release 2.1 GDS (419f0208) in the main build: main and extra rules clean; density: TM2.c only (open by its pending row); 1888 s
 release-10,858dd6d,sign-off (release),+0.275,0.000,+0.003,0,0,710870,56,make gds views tester-patterns then make signoff --release on a clean clone with an empty build: SIGNOFF PASS (32 checks; rebuilt 23 of 23; faults 11 of 11; record 16 of 16); layout equal to run signoff-7 (GDS 419f0208); own checks: 64 of 64 timed runs, fill timing 50 of 50; fails: check-dropin (100 arcs); 27 min
 signoff-8,2f4a0ba,sign-off (record),+0.297,0.000,+0.027,0,0,710537,55.8,make gds views tester-patterns then make signoff SIGNOFF_FLAGS=--record on a clean clone (drop-in mend: output port registers beside their pins after the tree with repeaters on their stitches; port match; per-register pclk trim; tck delay at the APB mux; late clk branches sized; hold ECO by corner): 29 checks pass; rebuilt fails on the views and patterns of release 2.1 (renewed from this run); power_mw 33.10; faults 6 of 6; own checks all pass (drop-in 0 faults; 64 of 64 timed runs with no restart-window violation; fill timing 50 of 50); a first attempt on an earlier form of the change without the stitch repeaters failed the scan stitch length (285 um) and the scan fault's clean copy; 49 min
+density-5,2f4a0ba,sign-off DRC (density configuration),,,,,0,,,signoff --only drc under signoff/myrtle_vfi_density.toml on the release 2.2 GDS (af936972) of run signoff-8: main and extra rules clean; density: TM2.c only (open by its pending row); 1785 s
+release-11,56a7a80,sign-off (release),+0.297,0.000,+0.027,0,0,710537,55.8,make gds views tester-patterns then make signoff --release on a clean clone with an empty build: SIGNOFF PASS (31 checks; lock N/A in the clone and PASS 3 of 3 on the main checkout; rebuilt 23 of 23; faults 11 of 11; record 16 of 16); layout equal to run signoff-8 (GDS af936972); own checks all pass (drop-in 0 faults; 64 of 64 timed runs; fill timing 50 of 50); density table TM2.c only; 33 min

@@ -37,7 +37,7 @@ rebuilt failed only because the committed views and patterns were those of
 release 2.1; they were renewed from this run in the commit that records it.
 Every other check passed. The GDS is af936972 and the kit's density and
 extra rules ran on it as run density-5 (``signoff run
-signoff/myrtle_vfi_density.toml --only drc -j 4``, 1,792 s): 3 of 4 items
+signoff/myrtle_vfi_density.toml --only drc -j 4``, 1,785 s): 3 of 4 items
 passed, and the fourth is TopMetal2's global minimum, open under its
 pending row. Of the project's own checks every one passed with its bad
 cases, the density table but for that same rule.
